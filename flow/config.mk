@@ -122,3 +122,9 @@ export MIN_CLK_ROUTING_LAYER = M6
 # Final report: M8 and M9 carry the supply mesh but have no resistance in the
 # platform's RC table, which stops the drop analysis (PSM-0021)
 export PRE_FINAL_REPORT_TCL = $(DTF_FLOW)/final_report_pre.tcl
+export POST_GLOBAL_ROUTE_TCL = $(DTF_FLOW)/route_post.tcl
+# The stock repair after global routing is replaced by the bounded one in
+# route_post.tcl (its slew repair ran over 40 minutes in route-6)
+export SKIP_INCREMENTAL_REPAIR = 1
+export DTF_GRT_SETUP_ITERATIONS = 60
+export DTF_GRT_HOLD_ITERATIONS = 1000

@@ -13,7 +13,7 @@ signoff: final
 
 signoff-checks:
 	@failed=""; \
-	signoff run signoff/dtf.toml -j $(SIGNOFF_CORES) --out $(FULL_OUT) || failed="$$failed signoff"; \
+	signoff run signoff/dtf.toml -j $(SIGNOFF_CORES) --record --out $(FULL_OUT) || failed="$$failed signoff"; \
 	$(MAKE) --no-print-directory scan-flush NETLIST=$(FINAL_NETLIST) || failed="$$failed scan_flush"; \
 	$(MAKE) --no-print-directory fourstate NETLIST=$(FINAL_NETLIST) FOURSTATE_DIR=$(CURDIR)/build/fourstate_final || failed="$$failed fourstate"; \
 	for check in $(MEASURE_CHECKS); do \
@@ -22,6 +22,6 @@ signoff-checks:
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every check passed"
 
-# Renews runs/signoff.csv from a whole run
+# The whole run above records runs/signoff.csv; this renews it alone
 signoff-record:
 	signoff run signoff/dtf.toml -j $(SIGNOFF_CORES) --record --out $(FULL_OUT)
