@@ -17,6 +17,13 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS="$(DONT_USE_CELLS)"
 
+# Routing and the final stage run with jemalloc where the machine has it. With
+# the C library's allocator, detailed routing at 12 threads grew to 49 GB by
+# 60 % of its first pass and was killed on this 47 GB machine (route-7); with
+# jemalloc the same pass held 14 GB at 20 %, against 40 GB before.
+DTF_MALLOC ?= $(wildcard /usr/lib/x86_64-linux-gnu/libjemalloc.so.2)
+ROUTE_ENV = $(if $(DTF_MALLOC),LD_PRELOAD=$(DTF_MALLOC))
+
 RESULTS = $(FLOW_WORK)/results/asap7/dtf/base
 LOGS = $(FLOW_WORK)/logs/asap7/dtf/base
 REPORTS = $(FLOW_WORK)/reports/asap7/dtf/base
@@ -53,17 +60,17 @@ cts: place
 
 route: cts
 	$(STAMP) check route
-	$(ORFS) route
+	$(ROUTE_ENV) $(ORFS) route
 	$(STAMP) save route
 
 final: route
 	$(STAMP) check final
-	$(ORFS) finish
+	$(ROUTE_ENV) $(ORFS) finish
 	$(STAMP) save final
 
 # One stock target, with no stamps (orfs-cts, orfs-do-5_1_grt, ...)
 orfs-%:
-	$(ORFS) $*
+	$(ROUTE_ENV) $(ORFS) $*
 
 # CI checks on the placed database
 CHECKED_SDC = constraints/dtf_func.sdc constraints/dtf_shift.sdc constraints/dtf_flow.sdc
