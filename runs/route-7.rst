@@ -51,3 +51,31 @@ counted by then, as usual for a first pass). Started again from the saved
 14 GB at 20 %. The Makefile now preloads jemalloc for the route and final
 stages where the machine has it, and the machine had a 40 GB swap file added
 as a guard (not part of the repository).
+
+Detailed routing
+----------------
+
+Started again from the saved ``5_1_grt.odb`` (``make orfs-do-5_2_route
+NUM_CORES=10`` with jemalloc preloaded), it finished clean in 2 hours 24
+minutes (8,584 s in the router), 31 passes, peak 47.9 GB with the swap file
+in use (the first pass rose to 45.7 GB at 90 %, then fell to 5 GB):
+
+.. code-block:: text
+
+   pass   violations          pass   violations
+      0      122,148             8          127
+      1       32,033             9           88
+      2       28,997            10           33
+      3        3,153            11           17
+      4        1,039            12 to 14     15, 15, 11
+      5          597            15 to 18     10, 10, 10, 2
+      6          430            19 to 29     2, then 1
+      7          269            30            0
+
+Most of the first pass's violations were on M2 (end-of-line keep-out
+38,124, shorts 11,872, metal spacing 3,028), where the cells' pins are
+reached; the first three passes took 34, 37 and 23 minutes, and the rest
+about 41 minutes together. The antenna check found no net or pin
+violation, so no diode was needed (the platform has none). Wire:
+1,994,683 um on M2 to M7 (M2 419,121; M3 640,347; M4 496,754; M5 172,985;
+M6 207,762; M7 57,712), 2,964,661 vias. Fill cells (5_3_fillcell) took 21 s.

@@ -14,3 +14,4 @@ cts-4,74984a0,clock tree (stopped in hold repair),-34.7,-6760.4,-105.0,,,,,7510 
 cts-5,e9c7f9a,clock tree,-44.2,,2.7,,,,248775,shift hold by script (9446 buffers); 386 hold buffers by repair; flow SDC at both corners
 route-5,dba9fb9,global route (stopped),,,,no convergence,,,,clock root nets with non-default rules: usage 200 against about 15 tracks in over 5000 gcells
 route-6,f40bf80,global route (stopped in repair_design),,,,0,,,248058,non-default rules taken off; 26.8 % usage; 2.43 m of wire; no timing repair or detailed route yet
+route-7,690d701,detailed route,-61.1,-461.4,-3.4,0,0,,249361,"flow SDC on global-route parasitics after bounded repair (23 min); detailed routing 0 violations after 31 passes (2 h 24 min, 10 threads, jemalloc); first attempt killed at 49 GB"
