@@ -79,3 +79,7 @@ about 41 minutes together. The antenna check found no net or pin
 violation, so no diode was needed (the platform has none). Wire:
 1,994,683 um on M2 to M7 (M2 419,121; M3 640,347; M4 496,754; M5 172,985;
 M6 207,762; M7 57,712), 2,964,661 vias. Fill cells (5_3_fillcell) took 21 s.
+
+``runs/route-7.jpg`` is ``6_final.odb`` (route-7 through the final stage)
+drawn by ``scripts/layout_picture.tcl`` with ``PICTURE_NETS=1``
+(``QT_QPA_PLATFORM=offscreen`` on this machine, which has no display).

@@ -15,3 +15,4 @@ cts-5,e9c7f9a,clock tree,-44.2,,2.7,,,,248775,shift hold by script (9446 buffers
 route-5,dba9fb9,global route (stopped),,,,no convergence,,,,clock root nets with non-default rules: usage 200 against about 15 tracks in over 5000 gcells
 route-6,f40bf80,global route (stopped in repair_design),,,,0,,,248058,non-default rules taken off; 26.8 % usage; 2.43 m of wire; no timing repair or detailed route yet
 route-7,690d701,detailed route,-61.1,-461.4,-3.4,0,0,,249361,"flow SDC on global-route parasitics after bounded repair (23 min); detailed routing 0 violations after 31 passes (2 h 24 min, 10 threads, jemalloc); first attempt killed at 49 GB"
+signoff-1,aa5f436,sign-off,-91.8,-9398,-39.8,0,0,36672,249361,"SIGNOFF FAIL; 6_final of route-7; slew 10522 pins over 70 ps; IR 4.27 %; clock slew 102.8 ps (TT); rtl 11326 registers not shown equal; stale pending rows"

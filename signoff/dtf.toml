@@ -49,3 +49,14 @@ modes = ["shift"]
 input_pct = [0, 50]
 output_pct = [0, 50]
 
+
+# Outputs and inputs that the interface fixes
+[[allow]]
+what = "constant_output"
+names = ["csr_bresp[0]", "csr_rresp[0]"]
+reason = "responses are OKAY (0) or SLVERR (2) only (Derwent-DTF interface, register map), so bit 0 is always zero"
+
+[[allow]]
+what = "unread_input"
+names = ["seed_data[0]", "seed_data[1]", "seed_data[2]", "seed_data[3]", "seed_data[4]", "seed_data[5]", "seed_data[6]"]
+reason = "bits 6:0 of the seed word are ignored (Derwent-DTF specification, seed word)"

@@ -7,62 +7,87 @@ outer layers with a fixed-point Kalman filter, and sends out the seeds that
 show three or more layers where a hit was expected and none was found. It is
 one flat block, `dtf`, in ASAP7 at long-life grade, with nine SRAM macros.
 
-![dtf after the clock tree stage, cts-5 (runs/cts-2.rst)](runs/cts-5.jpg)
+![dtf routed, route-7 through the final stage (runs/route-7.rst)](runs/route-7.jpg)
 
 ## Targets and results
 
 Figures name the run that made them (records in `runs/`, table in
-`runs/runs.csv`). The design is not signed off: its clock tree is built and
-it has been routed globally, but not in detail.
+`runs/runs.csv`). The design is not signed off. It has been routed in
+detail with no violation (route-7) and run once through `make signoff`
+(signoff-1, `runs/signoff-1.rst`, figures in `runs/signoff.csv`), whose
+verdict is SIGNOFF FAIL: setup, slew, IR drop and size miss, the comparison
+with the RTL is not closed, and the rows of `signoff/pending` that no longer
+fail are taken out after that run.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, setup at SS with OCV and aging | 1134.09 ps, WNS >= 0 | placed (ideal clocks) WNS +29.5 ps, no failing endpoint | place-4 (commit 7536bf5) |
 | placed WNS for the trial netlist | no worse than -57 ps | +29.5 ps, met; +10.6 ps on the current RTL (repair's own figure) | place-4; place-5 (commit cb46d79, clean-clone `make ci-flow`, 69 minutes) |
 | timing after the clock tree | WNS >= 0, hold >= 0 | setup -44.2 ps, hold +2.7 ps (flow SDC, both corners, placement parasitics) | cts-5 (commit e9c7f9a) |
-| clock slew | at most 50 ps at every clock pin | 79.9 ps worst, 68 pin transitions over (placement estimate), not met | make measure-clock-slew on cts-5 |
-| port registers | within 30 ps of the mean arrival | -39.6 ps worst, 23 registers beyond, not met | make measure-clock-skew on cts-5 |
-| global routing | no overflow, M2 to M7 | no overflow, 26.8 % of the resources | route-6 |
+| setup at sign-off, both modes | WNS >= 0 at SS with OCV and aging | -91.8 ps, 534 endpoints, TNS -9.40 ns, not met (shift: met) | signoff-1 on route-7 |
+| hold at sign-off, both modes | >= 0 at SS, TT and FF | -38.2 ps at SS, -8.8 ps at FF, 1 to 4 endpoints (scan_in[29] to a scan input), not met | signoff-1 on route-7 |
+| clock slew | at most 50 ps at every clock pin, every corner | 119.0 ps worst, 1,232 pin transitions over (routed, SPEF), not met | make measure-clock-slew on route-7 |
+| port registers | within 30 ps of the mean arrival | -37.7 ps worst, 23 registers beyond (routed), not met | make measure-clock-skew on route-7 |
+| clock trunk layers | at least 95 % of trunk wire on M6 and M7 | 75.3 % of 63,519 um, not met | make measure-trunk-layers on route-7 |
+| routing | no overflow, no violation, M2 to M7 | global: no overflow, 26.8 %; detailed: 0 violations after 31 passes; antennas: none | route-7 |
+| slew at sign-off | at most 70 ps | 10,522 pins over at SS, worst 598 ps, not met | signoff-1 on route-7 |
+| IR drop | at most 2 % | 4.27 % VDD, 3.89 % VSS, not met | signoff-1 on route-7 |
+| DRC, LVS, antenna | clean | pass (DRC on 200 of 999 windows) | signoff-1 on route-7 |
 | event time, full load | at most 396 cycles | 347 (workload); 466 in the pending store's two-event case, not met | bench, commit 7536bf5 |
-| cells | about 50,000; ceiling 100,000 | 188,949 at synthesis, not met | synth-2 (commit 7536bf5) |
+| cells | about 50,000; ceiling 100,000 | 188,949 at synthesis; 169,640 in the final netlist, buffers and ties aside (sign-off allows 150,000), not met | synth-2 (commit 7536bf5); signoff-1 |
 | outline | 1.4:1, 53 % | core 362.88 x 259.20 um, 47.2 % placed | place-4 |
-| scan chains | 40, at most 500 flops | 40 chains of 896-897 flops, not met; flush passes on the re-stitched chains | place-4; make scan-flush on cts-5 |
+| scan chains | 40, at most 500 flops | 40 chains of 896-897 flops, not met; flush passes through all 40 on the final netlist | place-4; make scan-flush on route-7's 6_final.v |
 | macros | 9, one row, S/FS pairs, north | as planned, floorplan check passes | place-4 |
 | mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | signoff --only mutants, commit 50a35fd (RTL cb46d79) |
 | coverage | 90 % lines and branches | 99.8 % lines, 98.6 % branches | signoff --only coverage, commit 50a35fd |
 | four-state reset | no unknown control output | passes on the RTL | make fourstate |
-| Vt mix | SLVT at most 28 % of instances | 22.6 % after the clock tree (not final) | make measure-vt-mix on cts-5 |
-| utilization | 53 % planned | 46.9 % of the core left for cells, 51.9 % with the SRAMs | make measure-utilization on cts-5 |
-| setup and hold in both modes, routing, IR drop, DRC, LVS | sign-off | not run yet | |
+| Vt mix | SLVT at most 28 % of instances | 22.6 % of 249,361 | make measure-vt-mix on route-7 |
+| utilization | 53 % planned | 47.0 % of the core left for cells, 51.9 % with the SRAMs | make measure-utilization on route-7 |
 
 ## Status
 
 Closed: the specification and interface, the reference model, the full-size
 RTL, the self-checking testbench (12 runs, passing, with mutants and coverage
-passing), constraints for `func` and `shift`, and the flow through detailed
-placement with the planned floorplan, power grid, pins and stitched scan
-chains, which meets the placed timing target. `signoff run --early` on the
-placed database, the project's placement and floorplan checks and the scan
-flush pass on place-4. The clock tree stage (gate cloning, SRAM and divider
-clock hook-up, clock net splitting, chains re-stitched by clock arrival,
-shift hold by script, bounded repair) completes on the frozen RTL (cts-5),
-global routing converges with no overflow (route-6), and `make signoff` is
-in place.
+passing), constraints for `func` and `shift`, and the flow from synthesis to
+GDS with the planned floorplan, power grid, pins, stitched and re-stitched
+scan chains and clock tree. route-7 routed the block with no overflow, no
+detailed-routing violation and no antenna violation. One `make signoff`
+(signoff-1) ran every group of `signoff run` on it: lock, bench, design,
+coverage, mutants, gatesim, equiv, crossings, placement, macros, grid,
+routing, antenna, power, drc, lvs, corners, parasitics, sdc, constrained,
+exceptions and goals pass. The scan flush passes through all 40 chains of
+the final netlist, and the Vt mix (22.6 % SLVT) is within its limit.
 
-Open (each in `signoff/pending`):
+Open (each in `signoff/pending`, figures from signoff-1 and the project's
+measurements on route-7's final database):
 
-- The block is nearly four times the planned size (188,949 cells, 35,858
-  flops). The 44 multipliers of the two engines and the 320-stub pending
-  store account for most of it, and the flop count breaks the 500-flop chain
-  limit with 40 chains.
-- After the tree, 68 clock pin transitions are over 50 ps (the seed
-  buffer's SRAM clock and nets that the split left long) and 23 port
-  registers arrive more than 30 ps early (`runs/cts-2.rst`).
+- Verdict SIGNOFF FAIL. Besides the misses below, every failed group failed
+  only on its stale "not routed yet" row in `signoff/pending`; those rows are
+  gone now, and no whole run has been made since.
+- Setup at SS misses by 91.8 ps (534 endpoints), mostly clock gate enables
+  of the seed buffer's write queue; hold misses by up to 38.2 ps on one
+  scan input fed from `scan_in[29]`. Slew is over 70 ps at 10,522 pins at SS
+  (worst 598 ps in the binner's store), since the flow does not repair slew
+  after routing.
+- Clock: 162 register clock pins over 50 ps at TT in sign-off, 1,232 clock
+  network transitions over 50 ps (119.0 ps worst) in our own measurement,
+  23 port registers beyond 30 ps of the mean (-37.7 ps), and 75.3 % of the
+  trunk wire on M6 and M7 against 95 %.
+- Static IR drop 4.27 % (VDD) and 3.89 % (VSS) against 2 %, worst at the
+  seed buffer's SRAM in the north-west corner.
+- `rtl`: 11,326 of 35,163 registers are not shown equal to the RTL (10,850
+  unmatched by name, 476 differing in random runs), while equiv and gatesim
+  pass; the cause has not been found.
+- The block is nearly four times the planned size (188,949 cells at
+  synthesis, 169,640 in the final netlist without buffers); the flop count
+  breaks the 500-flop chain limit with 40 chains.
 - The worst legal pending-store pattern takes 466 cycles from `stub_last` to
   `track_last`, over the 396-cycle slot.
-- Detailed routing, the final netlist and every sign-off check after
-  placement have not been run. The sign-off command is `signoff`; only SIGNOFF PASS is
-  signed off, and this design has not reached it.
+- signoff-1 was made in the working checkout with kept stage results, not
+  from a clean checkout; the four-state simulation of the final netlist in
+  that `make signoff` was not reached (see `runs/signoff-1.rst`). The
+  sign-off command is `signoff`; only SIGNOFF PASS is signed off, and this
+  design has not reached it.
 
 ## RTL freeze
 

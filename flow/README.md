@@ -45,6 +45,7 @@ each other by their paths from the root, as sign-off does.
 | `cts_pre.tcl`, `gate_clones.tcl` | `PRE_CTS_TCL` | 4_1 clock tree |
 | `cts_post.tcl` | `POST_CTS_TCL` | 4_1 clock tree |
 | `route_pre.tcl` | `PRE_GLOBAL_ROUTE_TCL` | 5_1 global route |
+| `route_post.tcl` | `POST_GLOBAL_ROUTE_TCL` | 5_1 global route |
 | `final_report_pre.tcl` | `PRE_FINAL_REPORT_TCL` | 6 final report |
 | `check_place.tcl` | run by `make check-place` | |
 | `report_timing.tcl` | run by `make report-place` | |
@@ -236,6 +237,22 @@ the slow corner's latency through the divider, so the hook takes the hold
 check off the clk to clk_csr paths in the flow's SDC (sign-off's SDC keeps
 it, and sign-off times one corner at a time). The trials behind these
 choices are in `runs/cts-trial-1.rst` and `runs/cts-2.rst`.
+
+## Routing
+
+`route_pre.tcl` takes the tree builder's non-default rules off the clock
+nets (with them global routing did not converge, `runs/route-6.rst`) and
+keeps net and instance names apart. The stock repair after global routing is
+off (`SKIP_INCREMENTAL_REPAIR`): its slew repair ran over 40 minutes in
+route-6. `route_post.tcl` instead repairs setup for 60 iterations without the
+last gasp and hold with the 5 ps margin on global-route parasitics, then
+legalizes and reroutes the moved cells (23 minutes in route-7). Detailed
+routing of the whole block needs about 48 GB at 10 threads even with
+jemalloc, which the Makefile preloads for the route and final stages: with
+the C library's allocator the first attempt was killed at 49 GB on this
+47 GB machine, and the run that finished used a swap file besides
+(`runs/route-7.rst`). Slew is not repaired after routing, and sign-off found
+10,522 pins over 70 ps at SS on route-7 (`runs/signoff-1.rst`).
 
 ## Power grid
 
