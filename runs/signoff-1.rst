@@ -138,8 +138,9 @@ all early, and 79 scan chain ends are up to -45.0 ps (not held to the
 limit).
 
 ``make signoff``'s own scan flush passed too (``scan_flush: PASS (40
-chains, 35852 flops)``). Its four-state run and measurements were still
-running when the session had to stop, and were stopped: so the
-four-state simulation of the final netlist was not run in this pass (it
-passes on the RTL), and the measurement figures above come from the runs by
-hand on the same database, not from ``make signoff``.
+chains, 35852 flops)``), and so did its four-state simulation of the final
+netlist in Icarus (``FOURSTATE PASS``, 10 minutes with compilation). Its
+six measurements were still running when the session had to stop, and were
+stopped in the first of them: the measurement figures above come from the
+runs by hand on the same database, not from ``make signoff``, so the target
+did not finish.

@@ -40,7 +40,7 @@ fail are taken out after that run.
 | macros | 9, one row, S/FS pairs, north | as planned, floorplan check passes | place-4 |
 | mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | signoff --only mutants, commit 50a35fd (RTL cb46d79) |
 | coverage | 90 % lines and branches | 99.8 % lines, 98.6 % branches | signoff --only coverage, commit 50a35fd |
-| four-state reset | no unknown control output | passes on the RTL | make fourstate |
+| four-state reset | no unknown control output | passes on the RTL and on the final netlist | make fourstate; make signoff on route-7 |
 | Vt mix | SLVT at most 28 % of instances | 22.6 % of 249,361 | make measure-vt-mix on route-7 |
 | utilization | 53 % planned | 47.0 % of the core left for cells, 51.9 % with the SRAMs | make measure-utilization on route-7 |
 
@@ -84,8 +84,10 @@ measurements on route-7's final database):
 - The worst legal pending-store pattern takes 466 cycles from `stub_last` to
   `track_last`, over the 396-cycle slot.
 - signoff-1 was made in the working checkout with kept stage results, not
-  from a clean checkout; the four-state simulation of the final netlist in
-  that `make signoff` was not reached (see `runs/signoff-1.rst`). The
+  from a clean checkout, and that `make signoff` was stopped in its
+  measurements, after the scan flush and the four-state run of the final
+  netlist had passed; the measurement figures come from the same checks run
+  by hand on the same database (see `runs/signoff-1.rst`). The
   sign-off command is `signoff`; only SIGNOFF PASS is signed off, and this
   design has not reached it.
 
