@@ -26,7 +26,9 @@ STAGES = {
         "inputs": ["design.json", "$files", "constraints/*.sdc"],
         "settings": ["PLATFORM", "DESIGN_*", "SYNTH_*", "ABC_*", "ADDER_MAP_FILE", "ASAP7_USE_VT",
                      "CORNER*", "*_LIB_FILES", "ADDITIONAL_*", "SDC_FILE"],
-        "results": ["1_*"],
+        # The clock period is remade from the SDC when that is newer, as it
+        # is in a fresh checkout, and synthesis follows it: it is touched first
+        "results": ["clock_period.txt", "1_*"],
     },
     "floorplan": {
         "inputs": ["$results/1_synth.odb", "$results/1_synth.sdc",
@@ -99,10 +101,11 @@ def digest(stage, results):
 
 
 def stage_results(stage, results):
+    """The stage's results in the order make builds them: by pattern, then by name."""
     paths = []
     for pattern in STAGES[stage]["results"]:
-        paths += glob.glob(os.path.join(results, pattern))
-    return sorted(paths)
+        paths += sorted(glob.glob(os.path.join(results, pattern)))
+    return paths
 
 
 def main():
