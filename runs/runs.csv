@@ -16,3 +16,4 @@ route-5,dba9fb9,global route (stopped),,,,no convergence,,,,clock root nets with
 route-6,f40bf80,global route (stopped in repair_design),,,,0,,,248058,non-default rules taken off; 26.8 % usage; 2.43 m of wire; no timing repair or detailed route yet
 route-7,690d701,detailed route,-61.1,-461.4,-3.4,0,0,,249361,"flow SDC on global-route parasitics after bounded repair (23 min); detailed routing 0 violations after 31 passes (2 h 24 min, 10 threads, jemalloc); first attempt killed at 49 GB"
 signoff-1,aa5f436,sign-off,-91.8,-9398,-39.8,0,0,36672,249361,"SIGNOFF FAIL; 6_final of route-7; slew 10522 pins over 70 ps; IR 4.27 %; clock slew 102.8 ps (TT); rtl 11326 registers not shown equal; stale pending rows"
+signoff-2,030f938,sign-off,-91.8,-9398,-39.8,0,0,36672,249361,"SIGNOFF OPEN; make signoff from a clean checkout on route-7, every check run (lock alone from a clean clone in the project folder, pass); same figures as signoff-1; make signoff failed clock-slew, clock-skew, trunk-layers and eol-timing"

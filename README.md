@@ -13,36 +13,36 @@ one flat block, `dtf`, in ASAP7 at long-life grade, with nine SRAM macros.
 
 Figures name the run that made them (records in `runs/`, table in
 `runs/runs.csv`). The design is not signed off. It has been routed in
-detail with no violation (route-7) and run once through `make signoff`
-(signoff-1, `runs/signoff-1.rst`, figures in `runs/signoff.csv`), whose
-verdict is SIGNOFF FAIL: setup, slew, IR drop and size miss, the comparison
-with the RTL is not closed, and the rows of `signoff/pending` that no longer
-fail are taken out after that run.
+detail with no violation (route-7), and one `make signoff` from a clean
+checkout ran every check on it (signoff-2, `runs/signoff-2.rst`, figures in
+`runs/signoff.csv`). Its verdict is SIGNOFF OPEN: setup, hold, slew, clock
+slew, IR drop and size miss, and the comparison with the RTL is not closed,
+each listed in `signoff/pending`.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, setup at SS with OCV and aging | 1134.09 ps, WNS >= 0 | placed (ideal clocks) WNS +29.5 ps, no failing endpoint | place-4 (commit 7536bf5) |
 | placed WNS for the trial netlist | no worse than -57 ps | +29.5 ps, met; +10.6 ps on the current RTL (repair's own figure) | place-4; place-5 (commit cb46d79, clean-clone `make ci-flow`, 69 minutes) |
 | timing after the clock tree | WNS >= 0, hold >= 0 | setup -44.2 ps, hold +2.7 ps (flow SDC, both corners, placement parasitics) | cts-5 (commit e9c7f9a) |
-| setup at sign-off, both modes | WNS >= 0 at SS with OCV and aging | -91.8 ps, 534 endpoints, TNS -9.40 ns, not met (shift: met) | signoff-1 on route-7 |
-| hold at sign-off, both modes | >= 0 at SS, TT and FF | -38.2 ps at SS, -8.8 ps at FF, 1 to 4 endpoints (scan_in[29] to a scan input), not met | signoff-1 on route-7 |
-| clock slew | at most 50 ps at every clock pin, every corner | 119.0 ps worst, 1,232 pin transitions over (routed, SPEF), not met | make measure-clock-slew on route-7 |
-| port registers | within 30 ps of the mean arrival | -37.7 ps worst, 23 registers beyond (routed), not met | make measure-clock-skew on route-7 |
-| clock trunk layers | at least 95 % of trunk wire on M6 and M7 | 75.3 % of 63,519 um, not met | make measure-trunk-layers on route-7 |
+| setup at sign-off, both modes | WNS >= 0 at SS with OCV and aging | -91.8 ps, 534 endpoints, TNS -9.40 ns, not met (shift: met) | signoff-2 on route-7 |
+| hold at sign-off, both modes | >= 0 at SS, TT and FF | -38.2 ps at SS, -8.8 ps at FF, 1 to 4 endpoints (scan_in[29] to a scan input), not met | signoff-2 on route-7 |
+| clock slew | at most 50 ps at every clock pin, every corner | 119.0 ps worst, 1,232 pin transitions over (routed, SPEF), not met | make signoff (signoff-2) on route-7 |
+| port registers | within 30 ps of the mean arrival | -37.7 ps worst, 23 registers beyond (routed), not met | make signoff (signoff-2) on route-7 |
+| clock trunk layers | at least 95 % of trunk wire on M6 and M7 | 75.3 % of 63,519 um, not met | make signoff (signoff-2) on route-7 |
 | routing | no overflow, no violation, M2 to M7 | global: no overflow, 26.8 %; detailed: 0 violations after 31 passes; antennas: none | route-7 |
-| slew at sign-off | at most 70 ps | 10,522 pins over at SS, worst 598 ps, not met | signoff-1 on route-7 |
-| IR drop | at most 2 % | 4.27 % VDD, 3.89 % VSS, not met | signoff-1 on route-7 |
-| DRC, LVS, antenna | clean | pass (DRC on 200 of 999 windows) | signoff-1 on route-7 |
+| slew at sign-off | at most 70 ps | 10,522 pins over at SS, worst 598 ps, not met | signoff-2 on route-7 |
+| IR drop | at most 2 % | 4.27 % VDD, 3.89 % VSS, not met | signoff-2 on route-7 |
+| DRC, LVS, antenna | clean | DRC and LVS pass (DRC on 200 of 999 windows); sign-off has no antenna rules for the kit, and the flow's antenna check found none | signoff-2 on route-7; route-7 |
 | event time, full load | at most 396 cycles | 347 (workload); 466 in the pending store's two-event case, not met | bench, commit 7536bf5 |
-| cells | about 50,000; ceiling 100,000 | 188,949 at synthesis; 169,640 in the final netlist, buffers and ties aside (sign-off allows 150,000), not met | synth-2 (commit 7536bf5); signoff-1 |
+| cells | about 50,000; ceiling 100,000 | 188,949 at synthesis; 169,640 in the final netlist, buffers and ties aside (sign-off allows 150,000), not met | synth-2 (commit 7536bf5); signoff-2 |
 | outline | 1.4:1, 53 % | core 362.88 x 259.20 um, 47.2 % placed | place-4 |
-| scan chains | 40, at most 500 flops | 40 chains of 896-897 flops, not met; flush passes through all 40 on the final netlist | place-4; make scan-flush on route-7's 6_final.v |
+| scan chains | 40, at most 500 flops | 40 chains of 896-897 flops, not met; flush passes through all 40 on the final netlist | place-4; make signoff (signoff-2) on route-7 |
 | macros | 9, one row, S/FS pairs, north | as planned, floorplan check passes | place-4 |
 | mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | signoff --only mutants, commit 50a35fd (RTL cb46d79) |
 | coverage | 90 % lines and branches | 99.8 % lines, 98.6 % branches | signoff --only coverage, commit 50a35fd |
-| four-state reset | no unknown control output | passes on the RTL and on the final netlist | make fourstate; make signoff on route-7 |
-| Vt mix | SLVT at most 28 % of instances | 22.6 % of 249,361 | make measure-vt-mix on route-7 |
-| utilization | 53 % planned | 47.0 % of the core left for cells, 51.9 % with the SRAMs | make measure-utilization on route-7 |
+| four-state reset | no unknown control output | passes on the RTL and on the final netlist | make fourstate; make signoff (signoff-2) on route-7 |
+| Vt mix | SLVT at most 28 % of instances | 22.6 % of 249,361 | make signoff (signoff-2) on route-7 |
+| utilization | 53 % planned | 47.0 % of the core left for cells, 51.9 % with the SRAMs | make signoff (signoff-2) on route-7 |
 
 ## Status
 
@@ -51,45 +51,40 @@ RTL, the self-checking testbench (12 runs, passing, with mutants and coverage
 passing), constraints for `func` and `shift`, and the flow from synthesis to
 GDS with the planned floorplan, power grid, pins, stitched and re-stitched
 scan chains and clock tree. route-7 routed the block with no overflow, no
-detailed-routing violation and no antenna violation. One `make signoff`
-(signoff-1) ran every group of `signoff run` on it: lock, bench, design,
-coverage, mutants, gatesim, equiv, crossings, placement, macros, grid,
-routing, antenna, power, drc, lvs, corners, parasitics, sdc, constrained,
-exceptions and goals pass. The scan flush passes through all 40 chains of
-the final netlist, and the Vt mix (22.6 % SLVT) is within its limit.
+detailed-routing violation and no antenna violation. `make signoff` from a
+clean checkout (signoff-2) ran every group of `signoff run` on it, then the
+scan flush, the four-state run of the final netlist and the six
+measurements. These pass: bench, design, structure, coverage, mutants,
+equiv, gatesim, crossings, drc, lvs, placement, parasitics, corners, power,
+grid, macros, exceptions, constrained, sdc, routing and goals, the scan
+flush through all 40 chains, the four-state run and the Vt mix (22.6 %
+SLVT). That clone sat outside the project folder, so sign-off found no lock
+there; `signoff run --only lock` from a clean clone of the same commit in
+the project folder passed.
 
-Open (each in `signoff/pending`, figures from signoff-1 and the project's
-measurements on route-7's final database):
+Open (each in `signoff/pending`, figures from signoff-2 on route-7):
 
-- Verdict SIGNOFF FAIL. Besides the misses below, every failed group failed
-  only on its stale "not routed yet" row in `signoff/pending`; those rows are
-  gone now, and no whole run has been made since.
 - Setup at SS misses by 91.8 ps (534 endpoints), mostly clock gate enables
   of the seed buffer's write queue; hold misses by up to 38.2 ps on one
   scan input fed from `scan_in[29]`. Slew is over 70 ps at 10,522 pins at SS
-  (worst 598 ps in the binner's store), since the flow does not repair slew
-  after routing.
+  (worst 598 ps on a tie cell's net in the binner's store), since the flow
+  did not repair slew after routing.
 - Clock: 162 register clock pins over 50 ps at TT in sign-off, 1,232 clock
   network transitions over 50 ps (119.0 ps worst) in our own measurement,
   23 port registers beyond 30 ps of the mean (-37.7 ps), and 75.3 % of the
   trunk wire on M6 and M7 against 95 %.
 - Static IR drop 4.27 % (VDD) and 3.89 % (VSS) against 2 %, worst at the
-  seed buffer's SRAM in the north-west corner.
+  seed buffer's SRAM in the north-west corner, outside the ring of supply
+  bumps.
 - `rtl`: 11,326 of 35,163 registers are not shown equal to the RTL (10,850
-  unmatched by name, 476 differing in random runs), while equiv and gatesim
-  pass; the cause has not been found.
+  unmatched, 476 differing in random runs), while equiv and gatesim pass.
 - The block is nearly four times the planned size (188,949 cells at
   synthesis, 169,640 in the final netlist without buffers); the flop count
   breaks the 500-flop chain limit with 40 chains.
 - The worst legal pending-store pattern takes 466 cycles from `stub_last` to
   `track_last`, over the 396-cycle slot.
-- signoff-1 was made in the working checkout with kept stage results, not
-  from a clean checkout, and that `make signoff` was stopped in its
-  measurements, after the scan flush and the four-state run of the final
-  netlist had passed; the measurement figures come from the same checks run
-  by hand on the same database (see `runs/signoff-1.rst`). The
-  sign-off command is `signoff`; only SIGNOFF PASS is signed off, and this
-  design has not reached it.
+- The sign-off command is `signoff`; only SIGNOFF PASS is signed off, and
+  this design has not reached it.
 
 ## RTL freeze
 
