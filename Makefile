@@ -28,7 +28,7 @@ RESULTS = $(FLOW_WORK)/results/asap7/dtf/base
 LOGS = $(FLOW_WORK)/logs/asap7/dtf/base
 REPORTS = $(FLOW_WORK)/reports/asap7/dtf/base
 
-.PHONY: synth floorplan place cts route final ci-place check-place check-floorplan report-place clean-flow
+.PHONY: synth floorplan place cts route eco eco-route final ci-place check-place check-floorplan report-place clean-flow
 
 # Each stage is asked for after the one before it, and is redone only when
 # the content of its inputs changed (scripts/stage_stamp.py), hooks included.
@@ -63,7 +63,25 @@ route: cts
 	$(ROUTE_ENV) $(ORFS) route
 	$(STAMP) save route
 
-final: route
+# Post-route ECO: repair and legalization (flow/eco.tcl), then the routing of
+# the changed nets in a session of its own (flow/eco_route.tcl). Its database
+# stands where the stock final stage's density-fill copy would (this platform
+# has no density fill). The stock run target does not know these results, so
+# each step runs only when the stamp check removed its result, and fails if
+# the script left none.
+eco: route
+	$(STAMP) check eco
+	test -f $(RESULTS)/eco_placed.odb || $(ROUTE_ENV) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	test -f $(RESULTS)/eco_placed.odb
+	$(STAMP) save eco
+
+eco-route: eco
+	$(STAMP) check eco_route
+	test -f $(RESULTS)/6_1_fill.odb || $(ROUTE_ENV) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route
+	test -f $(RESULTS)/6_1_fill.odb -a -f $(RESULTS)/6_1_fill.sdc
+	$(STAMP) save eco_route
+
+final: eco-route
 	$(STAMP) check final
 	$(ROUTE_ENV) $(ORFS) finish
 	$(STAMP) save final

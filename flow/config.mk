@@ -128,3 +128,15 @@ export POST_GLOBAL_ROUTE_TCL = $(DTF_FLOW)/route_post.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 export DTF_GRT_SETUP_ITERATIONS = 60
 export DTF_GRT_HOLD_ITERATIONS = 1000
+
+# Post-route ECO (flow/eco.tcl, stage eco): slew with this margin (%) under
+# the SDC's limits, tie cells with more loads than this split, bounded setup
+# and hold repair, hold rounds for ports into clk_csr registers, and figures
+# from a second extraction at the end. Its thread count is pinned here.
+export DTF_ECO_THREADS = 6
+export DTF_ECO_SLEW_MARGIN = 10
+export DTF_ECO_TIE_LOADS = 4
+export DTF_ECO_SETUP_ITERATIONS = 60
+export DTF_ECO_HOLD_ITERATIONS = 1000
+export DTF_ECO_PORT_HOLD_ROUNDS = 6
+export DTF_ECO_REPORT_AFTER = 1

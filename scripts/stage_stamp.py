@@ -56,10 +56,22 @@ STAGES = {
                      "SKIP_LAST_GASP", "SKIP_INCREMENTAL_REPAIR", "DTF_GRT_*"],
         "results": ["5_*"],
     },
+    "eco": {
+        "inputs": ["$results/5_route.odb", "$results/5_route.sdc", "flow/eco.tcl", "flow/eco_session.tcl",
+                   "constraints/*.sdc"],
+        "settings": ["DTF_ECO_*", "DTF_HOLD_BUFFER", "HOLD_SLACK_MARGIN", "TNS_END_PERCENT"],
+        "results": ["eco_placed.odb"],
+    },
+    "eco_route": {
+        "inputs": ["$results/eco_placed.odb", "$results/5_route.sdc", "flow/eco_route.tcl",
+                   "flow/eco_session.tcl", "constraints/*.sdc"],
+        "settings": ["DTF_ECO_*", "GLOBAL_ROUTE_ARGS", "*DETAIL*ROUTE*"],
+        "results": ["6_1_fill.odb", "6_1_fill.sdc"],
+    },
     "final": {
-        "inputs": ["$results/5_route.odb", "$results/5_route.sdc", "flow/final_report_pre.tcl"],
+        "inputs": ["$results/6_1_fill.odb", "$results/6_1_fill.sdc", "flow/final_report_pre.tcl"],
         "settings": ["*FINAL*", "*FILL*", "GDS_*"],
-        "results": ["6_*"],
+        "results": ["6_final*", "6_1_merged.gds"],
     },
 }
 

@@ -1,0 +1,212 @@
+# Post-route ECO (stage eco, after route, before final)
+#
+# On the routed database, with parasitics extracted from its wires, this
+# repairs slew, capacitance and fanout, then setup and hold, legalizes only
+# the cells that were added or resized (every other cell is locked), takes the
+# wires off every net whose pins changed, and writes eco_placed.odb, whose
+# changed nets eco_route.tcl then routes. Filler cells come out before the
+# repair and go back after routing.
+#
+# Why: the first whole sign-off run (signoff-1, on route-7) found slew over
+# the 70 ps limit at 10,522 pins at the slow corner. The flow repairs slew
+# after the tree on placement estimates, and not after routing: 4,335 of the
+# pins are scan enables of clock gates and flops on buffered scan_en
+# branches, about 1,240 nets are driven by a scan flop's QN over a long
+# chain link, and one tie cell drives 78 pins. It also found setup at -91.8
+# ps and a hold miss on one scan input into a clk_csr register, which the
+# flow's hold repair does not see (see the port hold step below).
+
+set eco_database 5_route.odb
+source $::env(DTF_FLOW_DIR)/eco_session.tcl
+
+eco_step "extracting the routed database"
+eco_parasitics 5_4_eco_before
+eco_report "before the ECO"
+
+# Snapshot: each instance's master and place, and each net's pins
+eco_step "snapshot"
+set before_insts [dict create]
+foreach inst [$block getInsts] {
+    dict set before_insts [$inst getName] \
+        [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getName]
+    }
+    return [lsort $pins]
+}
+set before_nets [dict create]
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    dict set before_nets [$net getName] [net_pins $net]
+}
+
+remove_fillers
+
+# Tie cells with many loads
+# A tie cell's output is a net like any other to the slew check, and
+# repair_design leaves tie nets alone: each load past the first few gets a
+# tie cell of its own, placed at the load.
+set tie_limit $::env(DTF_ECO_TIE_LOADS)
+set ties_added 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![string match TIE* [$master getName]]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set loads {}
+        foreach load [[$iterm getNet] getITerms] {
+            if {[$load isInputSignal]} {
+                lappend loads $load
+            }
+        }
+        if {[llength $loads] <= $tie_limit} {
+            continue
+        }
+        set output [[$iterm getMTerm] getName]
+        foreach load [lrange $loads $tie_limit end] {
+            set tie [odb::dbInst_create $block $master eco_tie_$ties_added]
+            set net [odb::dbNet_create $block eco_tie_${ties_added}_net]
+            [$tie findITerm $output] connect $net
+            $load disconnect
+            $load connect $net
+            $tie setLocation {*}[[$load getInst] getLocation]
+            $tie setPlacementStatus PLACED
+            incr ties_added
+        }
+    }
+}
+eco_step "tie cells added: $ties_added"
+
+# Slew, capacitance and fanout, with a margin under the SDC's limits
+repair_design -slew_margin $::env(DTF_ECO_SLEW_MARGIN) -cap_margin $::env(DTF_ECO_SLEW_MARGIN) -verbose
+eco_step "repair_design done"
+
+# Setup, then hold, bounded as on the global-route parasitics
+repair_timing -setup -repair_tns $::env(TNS_END_PERCENT) \
+    -max_iterations $::env(DTF_ECO_SETUP_ITERATIONS) -skip_last_gasp -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) \
+    -max_iterations $::env(DTF_ECO_HOLD_ITERATIONS) -verbose
+eco_step "repair_timing done"
+
+# Port hold into clk_csr registers
+# Inputs are timed from clk (at its mean arrival), so their paths into
+# clk_csr registers fall under the hold exception above, which comes off for
+# this step. signoff-1 found scan_in[29] into a csr register's scan input at
+# -38.2 ps at SS and -8.8 ps at FF. The slow corner alone gives clk_csr its
+# own latency, so those paths are read there, and each one under the margin
+# gets a delay buffer at its endpoint, one round at a time. The fast corner
+# is not read here, since it carries the slow latency and would over-repair.
+unset_path_exceptions -hold -from [get_clocks clk] -to [get_clocks clk_csr]
+set hold_buffer [[ord::get_db] findMaster $::env(DTF_HOLD_BUFFER)]
+set csr_ends [get_pins -of_objects [all_registers -clock clk_csr -cells] -filter "direction == input"]
+set port_buffers 0
+for {set round 0} {$round < $::env(DTF_ECO_PORT_HOLD_ROUNDS)} {incr round} {
+    set paths [find_timing_paths -path_delay min -scenes slow -from [all_inputs] -to $csr_ends \
+                   -slack_max $::env(HOLD_SLACK_MARGIN) -group_path_count 1000 -endpoint_path_count 1]
+    puts "Port hold round $round: [llength $paths] paths into clk_csr registers under $::env(HOLD_SLACK_MARGIN) ps"
+    if {[llength $paths] == 0} {
+        break
+    }
+    foreach path $paths {
+        set pin [get_property $path endpoint]
+        puts "  [get_full_name $pin] [get_property $path slack]"
+        set iterm [sta::sta_to_db_pin $pin]
+        set inst [$iterm getInst]
+        set buffer [odb::dbInst_create $block $hold_buffer eco_port_hold_$port_buffers]
+        set net [odb::dbNet_create $block eco_port_hold_${port_buffers}_net]
+        [$buffer findITerm A] connect [$iterm getNet]
+        [$buffer findITerm Y] connect $net
+        $iterm disconnect
+        $iterm connect $net
+        $buffer setLocation {*}[$inst getLocation]
+        $buffer setPlacementStatus PLACED
+        incr port_buffers
+    }
+}
+if {$round == $::env(DTF_ECO_PORT_HOLD_ROUNDS)} {
+    puts "Port hold: rounds ran out"
+}
+set_false_path -hold -from [get_clocks clk] -to [get_clocks clk_csr]
+eco_step "port hold buffers: $port_buffers"
+
+# Legalize the new and resized cells only
+set locked {}
+set changed_insts {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    if {[dict exists $before_insts $name] && [dict get $before_insts $name] eq $now} {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    } else {
+        lappend changed_insts $inst
+    }
+}
+eco_step "[llength $changed_insts] instances added or changed, [llength $locked] locked"
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Wires off every net whose pins changed, or whose instances moved or were
+# resized
+set moved 0
+foreach inst $changed_insts {
+    set name [$inst getName]
+    if {[dict exists $before_insts $name]} {
+        set was [dict get $before_insts $name]
+        set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+        if {$was ne $now} {
+            incr moved
+        }
+    }
+}
+set rerouted 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set name [$net getName]
+    set dirty 0
+    if {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [net_pins $net]} {
+        set dirty 1
+    } else {
+        foreach iterm [$net getITerms] {
+            set inst_name [[$iterm getInst] getName]
+            set now [list [[[$iterm getInst] getMaster] getName] {*}[[$iterm getInst] getLocation] [[$iterm getInst] getOrient]]
+            if {[dict get $before_insts $inst_name] ne $now} {
+                set dirty 1
+                break
+            }
+        }
+    }
+    if {$dirty} {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        incr rerouted
+    }
+}
+eco_step "$moved old instances moved or resized; $rerouted nets to route again"
+
+# Routing runs in a session of its own (eco_route.tcl): in this one, pin
+# access stopped with a segmentation fault while reading the nets whose wires
+# had just been taken off (eco-4)
+write_db $::env(RESULTS_DIR)/eco_placed.odb
+eco_step "placed database written"

@@ -1,0 +1,42 @@
+# Session of the post-route ECO: database, constraints and parasitics
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $eco_database 5_route.sdc
+# The thread count is a setting of the stage, so that the run repeats
+set_thread_count $::env(DTF_ECO_THREADS)
+set block [ord::get_db_block]
+set eco_start [clock seconds]
+proc eco_step {message} {
+    utl::info FLW 970 "ECO [expr {[clock seconds] - $::eco_start}] s: $message"
+}
+
+# Constraints as after the tree: the flow SDC, with the clock built, and the
+# same hold exception between clk and clk_csr as there (cts_post.tcl: with
+# both corners in one session, OpenSTA gives clk_csr's fast-corner capture
+# the slow corner's latency). Ports into clk_csr registers get their hold
+# repair by the port hold step of eco.tcl instead.
+set ::clock_tree_built 1
+source $::env(DTF_FLOW_SDC)
+set_propagated_clock [all_clocks]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks clk_csr]
+set_dont_use $::env(DONT_USE_CELLS)
+set_placement_padding -global \
+    -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+
+define_process_corner -ext_model_index 0 X
+proc eco_parasitics {name} {
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    set spef $::env(OBJECTS_DIR)/$name.spef
+    write_spef $spef
+    read_spef $spef
+}
+
+proc eco_report {title} {
+    puts "ECO figures $title:"
+    report_worst_slack -max
+    report_worst_slack -min
+    report_tns
+    puts "max slew violations: [sta::max_slew_violation_count]"
+    puts "max capacitance violations: [sta::max_capacitance_violation_count]"
+}

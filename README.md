@@ -83,6 +83,10 @@ Open (each in `signoff/pending`, figures from signoff-2 on route-7):
   breaks the 500-flop chain limit with 40 chains.
 - The worst legal pending-store pattern takes 466 cycles from `stub_last` to
   `track_last`, over the 396-cycle slot.
+- The post-route ECO (`make eco`, `runs/eco-1.rst`) repairs slew, setup
+  and hold on the extracted routed database. On route-7 its repair reached
+  -13.2 ps of setup on the flow SDC with hold met, from -91.8 ps, but no
+  trial has yet routed its changes, so it has no sign-off figures.
 - The sign-off command is `signoff`; only SIGNOFF PASS is signed off, and
   this design has not reached it.
 
@@ -108,7 +112,7 @@ and Icarus Verilog.
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make mutants` | the mutant check |
 | `make synth`, `make floorplan`, `make place` | the flow up to placement, in `build/flow` |
-| `make cts`, `make route`, `make final` | the flow on to the final database and GDS |
+| `make cts`, `make route`, `make eco`, `make eco-route`, `make final` | the flow on to the post-route ECO, the final database and GDS |
 | `make signoff` | `final`, then `signoff run` with every group and the project's own checks |
 | `make scan-flush` | the scan shift simulation through every chain (`NETLIST=` a netlist or database) |
 | `make measure` | clock slew, skew and insertion delay, trunk layers, Vt mix, utilization and end-of-life setup (`MEASURE_DB=`, `MEASURE_SPEF=`) |

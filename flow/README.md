@@ -3,7 +3,7 @@
 We implement the block flat with OpenROAD-flow-scripts (ORFS) on the ASAP7
 platform. `flow/config.mk` holds the settings by stage, and the Tcl files
 beside it are our own hooks into the stock stages. Constraints live in
-`constraints/`. Every run writes under `build/flow` and uses eight threads.
+`constraints/`. Every run writes under `build/flow` and uses eight threads (the post-route ECO six).
 
 | target | what it does |
 | --- | --- |
@@ -12,7 +12,9 @@ beside it are our own hooks into the stock stages. Constraints live in
 | `make place` | global placement, scan stitching, pins, repair and detailed placement |
 | `make cts` | clock tree, SRAM clock pins on its leaves, setup and hold repair |
 | `make route` | global route with repair, antennas, detailed route |
-| `make final` | fill, final database, netlist, SPEF and GDS |
+| `make eco` | post-route repair of slew, setup and hold, and legalization |
+| `make eco-route` | routing of the nets that the ECO changed |
+| `make final` | final database, netlist, SPEF and GDS |
 | `make signoff` | `final`, then the sign-off command and the project's own checks |
 | `make orfs-TARGET` | one stock ORFS target without the stage stamps |
 | `make check-place` | CI checks on `3_place.odb` (see Checks) |
@@ -46,6 +48,8 @@ each other by their paths from the root, as sign-off does.
 | `cts_post.tcl` | `POST_CTS_TCL` | 4_1 clock tree |
 | `route_pre.tcl` | `PRE_GLOBAL_ROUTE_TCL` | 5_1 global route |
 | `route_post.tcl` | `POST_GLOBAL_ROUTE_TCL` | 5_1 global route |
+| `eco.tcl`, `eco_session.tcl` | run by `make eco` | between 5 route and 6 final |
+| `eco_route.tcl`, `eco_session.tcl` | run by `make eco-route` | between 5 route and 6 final |
 | `final_report_pre.tcl` | `PRE_FINAL_REPORT_TCL` | 6 final report |
 | `check_place.tcl` | run by `make check-place` | |
 | `report_timing.tcl` | run by `make report-place` | |
@@ -251,8 +255,38 @@ routing of the whole block needs about 48 GB at 10 threads even with
 jemalloc, which the Makefile preloads for the route and final stages: with
 the C library's allocator the first attempt was killed at 49 GB on this
 47 GB machine, and the run that finished used a swap file besides
-(`runs/route-7.rst`). Slew is not repaired after routing, and sign-off found
-10,522 pins over 70 ps at SS on route-7 (`runs/signoff-1.rst`).
+(`runs/route-7.rst`). Sign-off found 10,522 pins over the 70 ps slew limit
+at SS on route-7 (`runs/signoff-1.rst`), so a post-route ECO follows.
+
+## Post-route ECO
+
+`make eco` runs `eco.tcl` on the routed database. It extracts the wires with
+the platform's RC rules and reads the flow SDC again, and its figures before
+any change equal sign-off's at SS (-91.81 ps, TNS -9.40 ns, 10,522 slew
+pins). Then it
+
+1. splits tie cells with more than four loads (one tie cell drove 78 pins),
+2. repairs slew and capacitance with a 10 % margin under the SDC's limits,
+3. repairs setup for the worst fifth of the failing endpoints and then hold,
+4. gives delay buffers to input ports whose hold into clk_csr registers is
+   short at the slow corner (the flow's exception between clk and clk_csr
+   hides these paths, see Clock tree),
+5. legalizes only the new and resized cells, with every other cell locked,
+6. takes the wires off every net whose pins changed and writes
+   `eco_placed.odb`.
+
+`make eco-route` then routes those nets in a session of its own
+(`eco_route.tcl`), because pin access in the repair session stopped with a
+segmentation fault while reading the nets whose wires had just been taken
+off (eco-4). The stock incremental global route, started in a session that
+read the routed database, did not finish in over an hour on the first
+trial's 16,203 nets, so it runs pin access and a full global route instead
+(about 16 minutes on this block), and the detailed router keeps the wires
+of every net that still has them. Filler cells go back after routing. The
+thread count of both steps is pinned by `DTF_ECO_THREADS`. The result is
+written as `6_1_fill.odb`, where the stock final stage would put its copy of
+`5_route.odb` (this platform has no density fill), and the stock final
+report, netlist and GDS follow it.
 
 ## Power grid
 
