@@ -39,6 +39,8 @@ export ASAP7_USE_VT = LVT RVT SLVT
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 export SYNTH_HIERARCHICAL = 1
+# Unpacked arrays keep array[word][bit] as their flop names (see the hook)
+export SYNTH_CANONICALIZE_TCL = $(DTF_FLOW)/synth_arrays.tcl
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 # Constants cross the kept module boundaries, or the tied-off logic stays in
 export SYNTH_OPT_HIER = 1

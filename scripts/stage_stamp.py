@@ -23,7 +23,7 @@ import time
 
 STAGES = {
     "synth": {
-        "inputs": ["design.json", "$files", "constraints/*.sdc"],
+        "inputs": ["design.json", "$files", "constraints/*.sdc", "flow/synth_arrays.tcl"],
         "settings": ["PLATFORM", "DESIGN_*", "SYNTH_*", "ABC_*", "ADDER_MAP_FILE", "ASAP7_USE_VT",
                      "CORNER*", "*_LIB_FILES", "ADDITIONAL_*", "SDC_FILE"],
         # The clock period is remade from the SDC when that is newer, as it

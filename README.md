@@ -78,6 +78,11 @@ Open (each in `signoff/pending`, figures from signoff-2 on route-7):
   bumps.
 - `rtl`: 11,326 of 35,163 registers are not shown equal to the RTL (10,850
   unmatched, 476 differing in random runs), while equiv and gatesim pass.
+  Synthesis had merged the words of unpacked arrays into one register named
+  after word 0, so 2,697 registers had no partner by name. A synthesis hook
+  (`flow/synth_arrays.tcl`) keeps the RTL's names from the next pass on
+  (place-6: 2,512 of those names on both sides, placement met); no routed
+  run has it yet.
 - The block is nearly four times the planned size (188,949 cells at
   synthesis, 169,640 in the final netlist without buffers); the flop count
   breaks the 500-flop chain limit with 40 chains.

@@ -37,6 +37,7 @@ each other by their paths from the root, as sign-off does.
 
 | file | ORFS variable | stage |
 | --- | --- | --- |
+| `synth_arrays.tcl` | `SYNTH_CANONICALIZE_TCL` | 1_1 synthesis, after reading the RTL |
 | `scan_swap.tcl` | `POST_FLOORPLAN_TCL` | 2_1 floorplan |
 | `macro_place.tcl` | `MACRO_PLACEMENT_TCL` | 2_2 macro placement |
 | `pdn.tcl` | `PDN_TCL` | 2_4 power grid |
@@ -53,6 +54,14 @@ each other by their paths from the root, as sign-off does.
 | `final_report_pre.tcl` | `PRE_FINAL_REPORT_TCL` | 6 final report |
 | `check_place.tcl` | run by `make check-place` | |
 | `report_timing.tcl` | run by `make report-place` | |
+
+Synthesis maps the RTL's unpacked arrays to flops straight after reading.
+Left to the memory passes of `synth`, an array that is read only at fixed
+or adjacent addresses is merged into one wide register named after word 0
+(`rw_word[0][32]` is then word 1, bit 0), and the sign-off register
+comparison, which pairs registers by name, finds no partner for it. The hook
+also gives every bit its own net and flop, because a word that drives an
+output port of its module would otherwise take the port's name.
 
 The stock place stage repairs slew and fanout but no setup, and it legalizes
 only after that repair. On this floorplan the global placer leaves the cells
