@@ -10,7 +10,7 @@ whole ``make signoff`` ran to its end: ``signoff run signoff/dtf.toml
 --record`` with every group (2 h 10 min to its last group), the scan flush
 and the four-state run of the final netlist, and the six measurements. It
 took 3 h 6 min in all (peak 21 GB), sharing the machine with the ECO trials
-of ``runs/eco-3.rst``.
+of ``runs/eco-1.rst``.
 
 A first attempt from a clean clone redid synthesis, because the stock
 makefile remakes ``clock_period.txt`` from the SDC, which is newer in a fresh

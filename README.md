@@ -88,10 +88,12 @@ Open (each in `signoff/pending`, figures from signoff-2 on route-7):
   breaks the 500-flop chain limit with 40 chains.
 - The worst legal pending-store pattern takes 466 cycles from `stub_last` to
   `track_last`, over the 396-cycle slot.
-- The post-route ECO (`make eco`, `runs/eco-1.rst`) repairs slew, setup
-  and hold on the extracted routed database. On route-7 its repair reached
-  -13.2 ps of setup on the flow SDC with hold met, from -91.8 ps, but no
-  trial has yet routed its changes, so it has no sign-off figures.
+- The post-route ECO (`make eco`, `make eco-route`, `runs/eco-1.rst`)
+  repairs slew, setup and hold on the extracted routed database. On route-7
+  its repair reached -13.2 ps of setup on the flow SDC with hold met, from
+  -91.8 ps, with 7,828 slew buffers. The routing of its 16,206 changed nets
+  had not finished when the session ended (global route with an overflow of
+  4,801 left to the detailed router), so it has no sign-off figures yet.
 - The sign-off command is `signoff`; only SIGNOFF PASS is signed off, and
   this design has not reached it.
 
