@@ -74,8 +74,10 @@ Open (each in `signoff/pending`, figures from signoff-2 on route-7):
   23 port registers beyond 30 ps of the mean (-37.7 ps), and 75.3 % of the
   trunk wire on M6 and M7 against 95 %.
 - Static IR drop 4.27 % (VDD) and 3.89 % (VSS) against 2 %, worst at the
-  seed buffer's SRAM in the north-west corner, outside the ring of supply
-  bumps.
+  seed buffer's SRAM in the north-west corner. Sign-off's VDD map of
+  signoff-2 shows 11 to 15 mV (1.6 to 2.1 %) over most of the logic and 20
+  to 30 mV along the SRAM row, so the grid as a whole needs less resistance,
+  not only that corner.
 - `rtl`: 11,326 of 35,163 registers are not shown equal to the RTL (10,850
   unmatched, 476 differing in random runs), while equiv and gatesim pass.
   Synthesis had merged the words of unpacked arrays into one register named
