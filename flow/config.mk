@@ -195,10 +195,11 @@ export DTF_ECO_SLEW_PROTECT = 10
 export DTF_ECO_SLEW_PROTECT_PATHS = 3000
 # Clock nets with a load over this slew (ps) at SS get their driver one size
 # up a round, for at most this many rounds (the limit is 50 ps); 0 turns the
-# clock step off, which it is until it runs in reasonable time on a routed
-# database (eco-smoke)
+# clock step off. Its check lowers the design's slew limit for a moment and
+# sets it back to the SDC's design-wide value, given here.
 export DTF_ECO_CLOCK_SLEW = 46
-export DTF_ECO_CLOCK_ROUNDS = 0
+export DTF_ECO_CLOCK_ROUNDS = 3
+export DTF_ECO_SLEW_LIMIT = 70
 export DTF_ECO_HOLD_ITERATIONS = 1000
 export DTF_ECO_PORT_HOLD_ROUNDS = 6
 export DTF_ECO_REPORT_AFTER = 1

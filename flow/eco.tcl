@@ -49,55 +49,134 @@ foreach net [$block getNets] {
 }
 
 # Clock pins over the clock slew limit
-# This step reads the timing before any cell is added or removed. On
-# route-7's database (eco-smoke) a session that ran it after the tie cells
-# ended in a segmentation fault in OpenSTA's pin sets, most likely in the
-# driver lookup below (get_cells -of_objects on get_pins' result), which
-# ended a timing probe the same way; the one-pin slew queries took about 9
-# ms each, about 7 minutes a round.
+# This step reads the timing before any cell is added or removed.
 # repair_design leaves clock nets alone, and the tree stage sizes the tree on
 # estimated wires: on p8i's tree the seed buffer SRAM's clock pin read 68.2
 # ps against 50 ps, at the end of a 71 um branch (cts-9). Here every clock
-# net, from the clk port and from clk_csr's source down to the register and
-# SRAM clock pins, is read on the extracted wires at the slow corner. Where a
-# load is over DTF_ECO_CLOCK_SLEW ps, the net's driver, if a buffer or an
-# inverter, takes the next larger cell of its family, one size a round, for
-# at most DTF_ECO_CLOCK_ROUNDS rounds.
-proc clock_tree_nets {} {
-    # The port's net has the port's name
-    set nets [get_nets clk]
+# pin is read on the extracted wires, all at once. The clock pins are found
+# by a walk in odb from the clk port and from clk_csr's source through
+# buffers, inverters and clock gates' clock inputs. Their slews come from one
+# check of the whole design with the design's slew limit lowered to
+# DTF_ECO_CLOCK_SLEW ps and set back to the SDC's DTF_ECO_SLEW_LIMIT after it:
+# the SDC's clock-path limit of 50 ps does not reach OpenROAD's check, which
+# gave clock pins the design's 70 ps (probe on route-7's routed database).
+# Where a clock net has a load over the lowered limit, its driver, if a
+# buffer or an inverter, takes the next larger cell of its family, one size
+# a round, for at most DTF_ECO_CLOCK_ROUNDS rounds.
+# On route-7's database (eco-smoke) a walk of the clock nets by get_pins and
+# get_cells -of_objects with a direction filter ended in a segmentation
+# fault in the pin direction lookup, and one-pin slew queries took about 9
+# ms each, about 7 minutes a round for the tree's loads.
+proc report_name {iterm} {
+    # OpenSTA's reports leave out the escapes of odb's names
+    return [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+proc clock_loads {} {
+    set nets [list [[$::block findBTerm clk] getNet]]
     foreach source [get_property [get_clocks clk_csr] sources] {
-        lappend nets {*}[get_nets -of_objects $source]
+        set iterm [sta::sta_to_db_pin $source]
+        if {$iterm eq "NULL" || $iterm eq ""} {
+            utl::error FLW 973 "clk_csr's source [get_full_name $source] is not a cell pin"
+        }
+        lappend nets [$iterm getNet]
     }
-    set found {}
+    set loads [dict create]
     set visited [dict create]
     while {[llength $nets]} {
         set net [lindex $nets end]
         set nets [lrange $nets 0 end-1]
-        if {[dict exists $visited [get_full_name $net]]} {
+        if {$net eq "NULL" || [dict exists $visited [$net getName]]} {
             continue
         }
-        dict set visited [get_full_name $net] 1
-        lappend found $net
-        foreach pin [get_pins -of_objects $net -filter "direction == input"] {
-            set cell [get_cells -of_objects $pin]
-            set lib_cell [get_lib_cells -of_objects $cell]
-            # The walk goes on through buffers, inverters and clock gates
-            # only: through any other load (a register's data pin on the
-            # divider's net, say) it would leave the clock network
-            if {!([get_property $lib_cell is_buffer] || [get_property $lib_cell is_inverter] ||
-                  [string match ICG* [get_name $lib_cell]])} {
+        dict set visited [$net getName] 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
                 continue
             }
-            foreach output [get_pins -of_objects $cell -filter "direction == output"] {
-                set output_net [get_nets -quiet -of_objects $output]
-                if {$output_net ni {"" NULL}} {
-                    lappend nets $output_net
+            dict set loads [report_name $iterm] $iterm
+            set master [[$iterm getInst] getMaster]
+            set follow [expr {[string match BUF* [$master getName]] || [string match INV* [$master getName]] ||
+                              [string match CKINV* [$master getName]] ||
+                              ([string match ICG* [$master getName]] && [[$iterm getMTerm] getName] eq "CLK")}]
+            if {!$follow} {
+                continue
+            }
+            foreach output [[$iterm getInst] getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend nets [$output getNet]
                 }
             }
         }
     }
-    return $found
+    return $loads
+}
+set clock_load_pins [clock_loads]
+eco_step "clock loads: [dict size $clock_load_pins]"
+proc clock_slew_violators {} {
+    set_max_transition $::env(DTF_ECO_CLOCK_SLEW) [current_design]
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set text [sta::redirect_string_end]
+    set_max_transition $::env(DTF_ECO_SLEW_LIMIT) [current_design]
+    # Rows are: pin, limit, slew, slack and (VIOLATED); the pin's worst slew
+    # over the scenes is kept, for clock loads only
+    set violators [dict create]
+    set rows 0
+    foreach line [split $text "\n"] {
+        if {![regexp {^\s*(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+\(VIOLATED\)} \
+                  $line -> pin limit slew slack]} {
+            continue
+        }
+        incr rows
+        if {![dict exists $::clock_load_pins $pin]} {
+            continue
+        }
+        if {![dict exists $violators $pin] || [dict get $violators $pin] < $slew} {
+            dict set violators $pin $slew
+        }
+    }
+    set lines [regexp -all -line {\(VIOLATED\)} $text]
+    if {$lines != $rows} {
+        utl::error FLW 971 "clock slew check: $lines violation lines, $rows parsed"
+    }
+    return $violators
+}
+# Clock nets over the lowered limit: net name and worst load slew
+proc clock_nets_over {violators} {
+    set nets [dict create]
+    dict for {name slew} $violators {
+        set net [[dict get $::clock_load_pins $name] getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        set key [$net getName]
+        if {![dict exists $nets $key] || [dict get $nets $key] < $slew} {
+            dict set nets $key $slew
+        }
+    }
+    return $nets
+}
+# The one instance pin that drives a net, or NULL
+proc net_driver {net} {
+    set drivers {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lappend drivers $iterm
+        }
+    }
+    if {[llength $drivers] != 1 || [llength [$net getBTerms]] > 0} {
+        return NULL
+    }
+    return [lindex $drivers 0]
+}
+proc net_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    return $loads
 }
 proc size_family {name} {
     regsub {x[0-9]+[a-z]*(_ASAP7)} $name {x#\1} family
@@ -119,46 +198,40 @@ proc next_size {lib_cell} {
             set best $candidate
         }
     }
-    return $best
+    if {$best eq ""} {
+        return ""
+    }
+    # The name's first lib cell, as for the driver
+    return [lindex [get_lib_cells */[get_name $best]] 0]
 }
-# The step is off while DTF_ECO_CLOCK_ROUNDS is 0: on route-7's routed
-# database (eco-smoke) the walk found 6,094 clock nets, but the first sizing
-# round had not ended after 9 minutes and was stopped. It needs its drivers
-# from odb and its slews from one bulk query.
-set clock_nets {}
-if {$::env(DTF_ECO_CLOCK_ROUNDS) > 0} {
-    set clock_nets [clock_tree_nets]
-}
-eco_step "clock nets: [llength $clock_nets]"
 set clock_resized 0
+set clock_over {}
 for {set round 0} {$round < $::env(DTF_ECO_CLOCK_ROUNDS)} {incr round} {
+    set clock_over [clock_nets_over [clock_slew_violators]]
+    eco_step "clock round $round: [dict size $clock_over] clock nets with a load over $::env(DTF_ECO_CLOCK_SLEW) ps"
     set resized_this_round 0
-    foreach net $clock_nets {
-        set worst 0.0
-        foreach pin [get_pins -of_objects $net -filter "direction == input"] {
-            set worst [expr {max($worst, [get_property $pin slew_max])}]
-        }
-        if {$worst <= $::env(DTF_ECO_CLOCK_SLEW)} {
+    dict for {net_name worst} $clock_over {
+        set net [$block findNet $net_name]
+        set driver [net_driver $net]
+        if {$driver eq "NULL"} {
+            puts "  clock net $net_name at $worst ps has no single driver cell"
             continue
         }
-        set drivers [get_pins -of_objects $net -filter "direction == output"]
-        if {[llength $drivers] != 1} {
-            puts "  clock net [get_full_name $net] at $worst ps has no single driver cell"
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {![string match BUF* $master] && ![string match INV* $master]} {
+            puts "  clock net $net_name at $worst ps: driver [$inst getName] is a $master"
             continue
         }
-        set cell [get_cells -of_objects $drivers]
-        set lib_cell [get_lib_cells -of_objects $cell]
-        if {!([get_property $lib_cell is_buffer] || [get_property $lib_cell is_inverter])} {
-            puts "  clock net [get_full_name $net] at $worst ps: driver [get_full_name $cell] is not a buffer"
-            continue
-        }
+        # One lib cell a corner has this name: the first is the slow one
+        set lib_cell [lindex [get_lib_cells */$master] 0]
         set bigger [next_size $lib_cell]
         if {$bigger eq ""} {
-            puts "  clock net [get_full_name $net] at $worst ps: [get_name $lib_cell] is the largest of its family"
+            puts "  clock net $net_name at $worst ps: $master is the largest of its family"
             continue
         }
-        puts "  clock net [get_full_name $net] at $worst ps: [get_full_name $cell] [get_name $lib_cell] -> [get_name $bigger]"
-        replace_cell $cell $bigger
+        puts "  clock net $net_name at $worst ps: [$inst getName] $master -> [get_name $bigger]"
+        replace_cell [sta::find_instance [$inst getName]] $bigger
         incr resized_this_round
     }
     incr clock_resized $resized_this_round
@@ -166,7 +239,7 @@ for {set round 0} {$round < $::env(DTF_ECO_CLOCK_ROUNDS)} {incr round} {
         break
     }
 }
-eco_step "clock drivers sized up: $clock_resized in [llength $clock_nets] clock nets"
+eco_step "clock drivers sized up: $clock_resized"
 
 # A clock net with one load that is still over the limit after the sizing
 # gets a repeater at that load, a cell like its driver. This is the seed
@@ -175,21 +248,22 @@ eco_step "clock drivers sized up: $clock_resized in [llength $clock_nets] clock 
 # tree). The repeater adds its own delay to that clock, about 15 ps at SS,
 # which the setup and hold repair below then see.
 set repeaters 0
-foreach net $clock_nets {
-    set loads [get_pins -of_objects $net -filter "direction == input"]
-    if {[llength $loads] != 1 || [get_property $loads slew_max] <= $::env(DTF_ECO_CLOCK_SLEW)} {
+if {$::env(DTF_ECO_CLOCK_ROUNDS) > 0} {
+    set clock_over [clock_nets_over [clock_slew_violators]]
+    eco_step "after sizing: [dict size $clock_over] clock nets with a load over $::env(DTF_ECO_CLOCK_SLEW) ps"
+}
+dict for {net_name worst} $clock_over {
+    set old_net [$block findNet $net_name]
+    set loads [net_loads $old_net]
+    set driver [net_driver $old_net]
+    if {[llength $loads] != 1 || $driver eq "NULL"} {
         continue
     }
-    set drivers [get_pins -of_objects $net -filter "direction == output"]
-    if {[llength $drivers] != 1} {
-        continue
-    }
-    set driver_master [get_name [get_lib_cells -of_objects [get_cells -of_objects $drivers]]]
+    set driver_master [[[$driver getInst] getMaster] getName]
     if {![string match BUF* $driver_master]} {
         continue
     }
-    set load_iterm [sta::sta_to_db_pin $loads]
-    set old_net [$load_iterm getNet]
+    set load_iterm [lindex $loads 0]
     set repeater [odb::dbInst_create $block [[ord::get_db] findMaster $driver_master] eco_clock_repeater_$repeaters]
     set new_net [odb::dbNet_create $block eco_clock_repeater_${repeaters}_net]
     $new_net setSigType CLOCK
@@ -200,7 +274,7 @@ foreach net $clock_nets {
     set box [$load_iterm getBBox]
     $repeater setLocation [$box xMin] [$box yMin]
     $repeater setPlacementStatus PLACED
-    puts "  clock net [get_full_name $net]: [get_full_name $loads] at [get_property $loads slew_max] ps gets repeater eco_clock_repeater_$repeaters ($driver_master)"
+    puts "  clock net $net_name: [[$load_iterm getInst] getName]/[[$load_iterm getMTerm] getName] at $worst ps gets repeater eco_clock_repeater_$repeaters ($driver_master)"
     incr repeaters
 }
 eco_step "clock repeaters at single loads: $repeaters"
