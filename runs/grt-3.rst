@@ -144,6 +144,13 @@ run was stopped, 2 h 21 min in, because it could not end before this
 stop's landing. The stage's global route (`5_1_grt.odb`, after repair) was
 kept; the detailed route was lost.
 
+A second attempt (`make route-detail NUM_CORES=11`, commit 91317f4, from
+that kept global route) read the same 226,289 violations after the 0th
+iteration (46 minutes) and stood at 167,371 at 60 % of the 1st when it was
+stopped, 1 h 30 min in. It held 35.8 GB of resident memory then, with two
+other sessions on the machine, and at that rate it could not end within
+the session; the cores went to the tree trials of cts-11 instead.
+
 The global router's usage was about the same as route-7's (24.7 % of
 resources against 26.8 %, M2 44.2 % against 45.0 %, no overflow), so the
 difference was looked for in the placement. A probe on p8j's `5_1_grt.odb`

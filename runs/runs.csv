@@ -15,7 +15,7 @@ cts-5,e9c7f9a,clock tree,-44.2,,2.7,,,,248775,shift hold by script (9446 buffers
 route-5,dba9fb9,global route (stopped),,,,no convergence,,,,clock root nets with non-default rules: usage 200 against about 15 tracks in over 5000 gcells
 route-6,f40bf80,global route (stopped in repair_design),,,,0,,,248058,non-default rules taken off; 26.8 % usage; 2.43 m of wire; no timing repair or detailed route yet
 route-7,690d701,detailed route,-61.1,-461.4,-3.4,0,0,,249361,"flow SDC on global-route parasitics after bounded repair (23 min); detailed routing 0 violations after 31 passes (2 h 24 min, 10 threads, jemalloc); first attempt killed at 49 GB"
-signoff-1,aa5f436,sign-off,-91.8,-9398,-39.8,0,0,36672,249361,"SIGNOFF FAIL; 6_final of route-7; slew 10522 pins over 70 ps; IR 4.27 %; clock slew 102.8 ps (TT); rtl 11326 registers not shown equal; stale pending rows"
+signoff-1,aa5f436,sign-off,-91.8,-9398,-39.8,0,0,36672,249361,SIGNOFF FAIL; 6_final of route-7; slew 10522 pins over 70 ps; IR 4.27 %; clock slew 102.8 ps (TT); rtl 11326 registers not shown equal; stale pending rows
 signoff-2,030f938,sign-off,-91.8,-9398,-39.8,0,0,36672,249361,"SIGNOFF OPEN; make signoff from a clean checkout on route-7, every check run (lock alone from a clean clone in the project folder, pass); same figures as signoff-1; make signoff failed clock-slew, clock-skew, trunk-layers and eol-timing"
 place-6,030f938,detailed placement,4.1,,,,,,,"clean-clone make ci-flow of 030f938 with the synthesis hook for unpacked arrays (flow/synth_arrays.tcl): 187,505 cells at synthesis against 188,401, same 35,859 flops; 2,512 of the 2,697 unpaired register names now on both sides; placement repair ends at +4.1 ps; floorplan, layout and early sign-off checks pass; 51 min"
 eco-1,17a0e18,post-route ECO (repair),-13.2,-6604,5.0,,,,,"flow SDC on extracted route-7 wires, both corners; tie split (74), 7,828 slew buffers, setup repair to -13.2 ps (from -91.8), 368 hold buffers, 2 port hold buffers (eco-4); 16,206 nets to route again; eco-route-1 global route overflow 4,801, detailed routing not finished"
@@ -34,3 +34,4 @@ grt-2,88c2895,global route (p8g; M6/M7 derate 0.25 and 0.10),-84.2,-16648,-51.5,
 cts-10,c1a2a9a,clock tree and global route (p8k trial),-130.4,-19779,-29.8,0,,,,"branch trial-clock-center: tree buffers moved to the median of their driver and loads after each split pass (3,242 then 578 then 55 moves); tree stage -57.7 ps setup, +5.0 ps hold, 3,677 hold buffers, 149 min; unrepaired global route at M6/M7 0.10 with no overflow: store hold -97.7 to -29.8 ps against p8i, setup -110.3 to -130.4 ps, TNS -28.9 to -19.8 ns; stopped in its route-stage setup repair (-88.9 ps at iteration 58); not adopted"
 grt-3,7523d14,route stage and detailed route (p8j; stopped),-63.9,-4959,5.0,0,,,,"p8i's tree; slew repair with the nets of paths under 10 ps held: -110.3 to -154.9 ps (unheld -201.4), 2,173 to 240 slew misses; setup repair on 5 % of the endpoints to -63.9 ps; hold to +5.0 ps with 982 buffers; first session ended in a segmentation fault after the incremental route, resumed from the saved route (make route-resume); detailed route 226,289 / 114,873 / 111,398 violations after iterations 0-2 (route-7: 122,148 / 32,033 / 28,997), stopped in the 3rd at 93,376; 32 of 206 bins over 75 % density (store, write queue)"
 eco-smoke,f4f4c03,post-route ECO clock step on route-7 (stopped),,,,,,,,"three sessions of flow/eco.tcl on a copy of route-7's 5_route.odb: OOM kill at 34 GB (walk through any load), segmentation fault after the tie cells (6,094 clock nets), first sizing round unfinished after 9 min when run before any change; step off (DTF_ECO_CLOCK_ROUNDS = 0)"
+eco-smoke-2,4ae8c13,"post-route ECO on route-7 (whole session, not routed)",-17.6,-6607,5.0,,,,,"clock step by an odb walk and one design-wide slew check: 43,913 clock loads, 162 nets over 46 ps, 24 drivers sized up, 2 repeaters (seed buffer SRAM clock pin), 153 nets left under BUFx24 drivers; 7,759 slew buffers, setup on 5 % of 561 endpoints -91.8 to -17.6 ps on extracted parasitics with wire load models for changed nets (EST-0027), 362 hold buffers, 1 port hold buffer; 16,051 nets to route, not routed; 71 min"

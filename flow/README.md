@@ -372,16 +372,23 @@ pins). Then it
 
 1. gives the buffer or inverter that drives a clock net with a load over
    46 ps at SS (`DTF_ECO_CLOCK_SLEW`; the limit is 50 ps) the next larger
-   cell of its family, up to three rounds, walking the clock nets from the
-   clk port and from clk_csr's source (repair_design leaves clock nets
-   alone), and then gives a clock net with one load that is still over it
-   a repeater at the load, a cell like its driver; in a probe on p8i's tree
-   (placement estimate) the seed buffer SRAM's BUFx16f became a BUFx24, 68.1
-   to 66.0 ps at the SRAM's clock pin, and the repeater took the pin to 19.8
-   ps (18.1 ps at the repeater's input), at the cost of the repeater's
-   delay on that SRAM's clock; this step runs before any cell changes, and
-   it is off (`DTF_ECO_CLOCK_ROUNDS = 0`) because on route-7's routed
-   database its first round had not ended after 9 minutes (eco-smoke),
+   cell of its family, up to three rounds (`DTF_ECO_CLOCK_ROUNDS`), and
+   then gives a clock net with one load that is still over it a repeater
+   at the load, a cell like its driver (repair_design leaves clock nets
+   alone). The clock loads come from a walk in odb from the clk port and
+   from clk_csr's source through buffers, inverters and the clock inputs of
+   clock gates; their slews come from one check of the whole design, with
+   the design's slew limit lowered to 46 ps for it and set back to the
+   SDC's 70 ps (`DTF_ECO_SLEW_LIMIT`), because the SDC's clock-path limit
+   does not reach OpenROAD's check. On route-7's routed database (eco-smoke)
+   a round took about 35 s: 43,913 clock loads, 162 clock nets over 46 ps,
+   24 drivers sized up in three rounds and 2 repeaters, one of them at the
+   seed buffer SRAM's clock pin (81.4 ps before). 153 nets stayed over,
+   nearly all under BUFx24 drivers that have no larger size: store slot
+   subtrees whose split buffers spread over about 115 um. The earlier
+   version of this step (get_pins and get_cells -of_objects, one slew query
+   a pin) crashed or did not end a round in 9 minutes there. This step runs
+   before any cell changes,
 2. splits tie cells with more than four loads (one tie cell drove 78 pins),
 3. repairs slew and capacitance with a 10 % margin under the SDC's limits,
    holding the nets of the paths under 10 ps of setup slack as the route
