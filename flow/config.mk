@@ -122,9 +122,16 @@ export DTF_SRAM_CLOCK_EARLY = 30
 export DTF_SRAM_CLOCK_REACH = 50
 export DTF_SRAM_BUFFER_DELAY = 25
 # Small leaf clusters keep the leaf nets short for the 50 ps clock slew.
-# CTS_ARGS replaces the stock flags, so they are repeated here.
+# CTS_ARGS replaces the stock flags, so they are repeated here. Left to
+# itself the tree builder took BUFx24 for every tree buffer (4,299 of them,
+# 1,880 um2 on p8j), seven for each 28-sink clone of a write queue entry
+# clock. On p8j's placement a tree of BUFx8 and BUFx12f alone came to 1,276
+# um2 of tree cells against 2,097, about 45 ps less insertion and no clock
+# pin over 50 ps on the placement estimate, and the densest bin went from
+# 0.91 to 0.83 after the tree (probe cts-11).
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 16 \
-                  -sink_clustering_max_diameter 30
+                  -sink_clustering_max_diameter 30 \
+                  -buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -root_buf BUFx12f_ASAP7_75t_L
 export HOLD_SLACK_MARGIN = 5
 # Chain links short of hold get this delay cell, one for each step (ps) of
 # the miss at the fast corner. HB3xp67 gives 27 ps at FF for 0.087 um2,

@@ -35,3 +35,4 @@ cts-10,c1a2a9a,clock tree and global route (p8k trial),-130.4,-19779,-29.8,0,,,,
 grt-3,7523d14,route stage and detailed route (p8j; stopped),-63.9,-4959,5.0,0,,,,"p8i's tree; slew repair with the nets of paths under 10 ps held: -110.3 to -154.9 ps (unheld -201.4), 2,173 to 240 slew misses; setup repair on 5 % of the endpoints to -63.9 ps; hold to +5.0 ps with 982 buffers; first session ended in a segmentation fault after the incremental route, resumed from the saved route (make route-resume); detailed route 226,289 / 114,873 / 111,398 violations after iterations 0-2 (route-7: 122,148 / 32,033 / 28,997), stopped in the 3rd at 93,376; 32 of 206 bins over 75 % density (store, write queue)"
 eco-smoke,f4f4c03,post-route ECO clock step on route-7 (stopped),,,,,,,,"three sessions of flow/eco.tcl on a copy of route-7's 5_route.odb: OOM kill at 34 GB (walk through any load), segmentation fault after the tie cells (6,094 clock nets), first sizing round unfinished after 9 min when run before any change; step off (DTF_ECO_CLOCK_ROUNDS = 0)"
 eco-smoke-2,4ae8c13,"post-route ECO on route-7 (whole session, not routed)",-17.6,-6607,5.0,,,,,"clock step by an odb walk and one design-wide slew check: 43,913 clock loads, 162 nets over 46 ps, 24 drivers sized up, 2 repeaters (seed buffer SRAM clock pin), 153 nets left under BUFx24 drivers; 7,759 slew buffers, setup on 5 % of 561 endpoints -91.8 to -17.6 ps on extracted parasitics with wire load models for changed nets (EST-0027), 362 hold buffers, 1 port hold buffer; 16,051 nets to route, not routed; 71 min"
+cts-11,af66978,clock tree and global route (p8m; p8l and p8n stopped),-62.6,-3437,-12.8,0,,,,"tree builder given BUFx8 and BUFx12f (BUFx12f root) in place of BUFx24 throughout: tree buffers 2,733 to 2,010 um2, densest bin after the tree 0.972 to 0.955; tree stage -34.8 ps, +5.0 ps, 2,428 hold buffers, 55 min; unrepaired global route against p8j: setup -110.3 to -62.6 ps, TNS -28.9 to -3.44 ns, hold -97.7 to -12.8 ps, slew misses 2,173 to 476; p8l (placement density 0.55) -288.6 ps before the tree stage's setup repair, stopped; p8n (split-pass sizing) stopped"
