@@ -100,11 +100,18 @@ Since signoff-2 the RTL and the flow changed for every class of its misses
   the failing endpoints, and the stage saves its route before and after
   the repairs (`make route-resume` restarts from it) (grt-3).
 - Post-route ECO: clock nets with a load over 46 ps get their driver sized
-  up, and a single load still over it a repeater (a probe on p8i's tree took
-  the seed buffer SRAM's clock pin from 68.1 to 19.8 ps); its slew repair
-  and setup share follow the route stage's. On route-7's routed database
-  the clock step did not end a round in 9 minutes, so it is off for now
-  (eco-smoke); no part of the new ECO has run on a routed database.
+  up, and a single load still over it a repeater; the clock loads come from
+  a walk in odb and their slews from one design-wide check. On route-7's
+  routed database (eco-smoke) a round took about 40 s, 24 drivers were
+  sized up and the seed buffer SRAM's clock pin (81.4 ps at SS) got a
+  repeater; 153 nets under BUFx24 drivers stayed over 46 ps. A whole ECO
+  session ran there in 71 minutes (setup -91.8 to -17.6 ps on in-session
+  parasitics, where changed nets fall back to wire load models); its
+  changed nets were not routed.
+- Clock tree: the tree builder is given BUFx8 and BUFx12f (BUFx12f at the
+  root); left to itself it took BUFx24 for every tree buffer. On p8j's
+  placement (p8m, cts-11) the unrepaired global route went from -110.3 to
+  -62.6 ps setup and from -97.7 to -12.8 ps hold, with 723 um2 less tree.
 
 None of this has been routed in detail or judged by sign-off yet. Open:
 
@@ -142,8 +149,9 @@ None of this has been routed in detail or judged by sign-off yet. Open:
   now saves its route before and after the repairs and `make route-resume`
   restarts the repairs from it. Its detailed route converged far slower
   than route-7's (111,398 violations after the 2nd iteration against
-  28,997) and was stopped in the 3rd, unfinished, at this stop's landing;
-  the stage's repaired global route is kept. A probe found 32 of 206 bins
+  28,997) and was stopped in the 3rd, unfinished; a second attempt read
+  the same 226,289 after the 0th iteration and was stopped in the 1st. A
+  probe found 32 of 206 bins
   of 20 um at 75 % cell density or more, up to 97 %, all in the stub store
   and the seed buffer's write queue, where buffers are 20 to 40 % of the
   cell area (placement spreads to 0.60).
@@ -158,10 +166,22 @@ None of this has been routed in detail or judged by sign-off yet. Open:
   -29.8 ps on the unrepaired global route, but setup from -110.3 to -130.4
   ps and the tree stage from 80 to 149 minutes; it is not adopted yet. The
   store's density, its read path and its subtrees are the next causes.
-  The seed buffer SRAM's clock pin reached 68.2 ps of slew on p8i's tree;
-  the ECO's clock step (sizing, then a repeater at a single load) took it
-  to 19.8 ps in a probe on the placement estimate, but is off until it runs
-  in reasonable time on a routed database (eco-smoke), so it stays open.
+  The tree stage was found to fill those bins: the tree builder had taken
+  BUFx24 for every tree buffer, seven for each 28-sink clone of a write
+  queue entry's clock gate (cts-11). Given BUFx8 and BUFx12f (commit
+  8593a01), p8m, on p8j's placement, ended its tree stage at -34.8 ps and
+  +5.0 ps with 2,428 hold buffers in 55 minutes, and its route stage at
+  -26.9 ps setup (TNS -0.19 ns, 29 endpoints), +5.0 ps hold with 278 hold
+  buffers and 107 slew misses on global-route parasitics, against p8j's
+  -63.9 ps, -4.96 ns, 982 and 230 (grt-4). The densest bins moved only
+  from 0.97 to 0.96: flops are 41 to 50 % of their area, chain-link hold
+  cells 7 to 12 %. A placement density of 0.55 (p8l) started the tree
+  stage's setup repair 85 ps worse than p8m and was stopped.
+  The seed buffer SRAM's clock pin reached 68.2 ps of slew on p8i's tree
+  and 68.1 ps on p8m's (placement estimate). The ECO's clock step, now
+  quick enough to run (about 40 s a round on route-7's routed database,
+  eco-smoke), puts a repeater on it; no routed figure exists yet, so it
+  stays open.
   No ECO or `make signoff` of this RTL has been run.
 - The two-event case's second event takes 536 cycles from its lasts to
   `track_last` (goal 396), because it waits behind the previous event; from
