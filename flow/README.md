@@ -225,7 +225,15 @@ the repair after the tree.
 Every clock net above the leaf buffers is routed on M6 and M7
 (`MIN_CLK_ROUTING_LAYER = M6`), and `cts_pre.tcl` estimates clock wires with
 M6's resistance. Leaf clusters are kept small (16 sinks within 30 um) for the
-50 ps clock transition at the slow corner.
+50 ps clock transition at the slow corner. The tree builder is given BUFx8
+and BUFx12f, with a BUFx12f root (`CTS_ARGS`): left to choose, it took
+BUFx24 as root, sink and characterization buffer and put three levels of
+them (seven buffers) under each 28-sink clone of a write queue entry's
+gate, 4,299 BUFx24 in all, most in the write queue and the stub store,
+whose bins were the densest of the block. With the smaller buffers p8m's
+tree cells took 723 um2 less, and on p8j's placement the unrepaired global
+route went from -110.3 to -62.6 ps setup and from -97.7 to -12.8 ps hold
+(cts-11, grt-4).
 
 That was not enough. M6 has 12 ohm and 0.18 fF a micron, so a net that
 spans 100 um breaks 50 ps on its wire alone, whatever drives it. The gated
