@@ -81,5 +81,32 @@ store's `elder_memory` registers.
 
 The densest bins hardly moved (0.957 at x 240 to 260, y 120 to 140 um): the
 store and the write queue are still packed, with flops at 41 to 50 % of
-their area. Detailed routing of p8m started from this database at 12
-threads (`make route-detail`); its outcome is in the README's status.
+their area.
+
+Detailed route
+--------------
+
+`make route-detail NUM_CORES=12` started from this database at 03:35 and
+read it back whole (pin access about 19 minutes):
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 113727.
+   [INFO DRT-0267] cpu time = 06:15:35, elapsed time = 00:34:47, memory = 4491.50 (MB), peak = 47803.53 (MB)
+   [INFO DRT-0199]   Number of violations = 30445.
+   [INFO DRT-0267] cpu time = 06:10:33, elapsed time = 00:36:13, memory = 4707.88 (MB), peak = 47803.53 (MB)
+       Completing 80% with 26367 violations.
+
+======================== ========== ========== ==========
+violations after         route-7    p8j        p8m
+======================== ========== ========== ==========
+0th iteration            122,148    226,289    113,727
+1st iteration            32,033     114,873    30,445
+2nd iteration            28,997     111,398    26,367 at 80 %
+======================== ========== ========== ==========
+
+It converged like route-7's, which ended with no violation after 31
+passes in 2 h 24 min, so this one would have needed until about 06:20. It
+was ended unfinished by this stop's landing at 05:40, which the session's
+time allowed no later. The next session starts it again from the same
+`5_1_grt.odb`.

@@ -36,4 +36,4 @@ grt-3,7523d14,route stage and detailed route (p8j; stopped),-63.9,-4959,5.0,0,,,
 eco-smoke,f4f4c03,post-route ECO clock step on route-7 (stopped),,,,,,,,"three sessions of flow/eco.tcl on a copy of route-7's 5_route.odb: OOM kill at 34 GB (walk through any load), segmentation fault after the tie cells (6,094 clock nets), first sizing round unfinished after 9 min when run before any change; step off (DTF_ECO_CLOCK_ROUNDS = 0)"
 eco-smoke-2,4ae8c13,"post-route ECO on route-7 (whole session, not routed)",-17.6,-6607,5.0,,,,,"clock step by an odb walk and one design-wide slew check: 43,913 clock loads, 162 nets over 46 ps, 24 drivers sized up, 2 repeaters (seed buffer SRAM clock pin), 153 nets left under BUFx24 drivers; 7,759 slew buffers, setup on 5 % of 561 endpoints -91.8 to -17.6 ps on extracted parasitics with wire load models for changed nets (EST-0027), 362 hold buffers, 1 port hold buffer; 16,051 nets to route, not routed; 71 min"
 cts-11,af66978,clock tree and global route (p8m; p8l and p8n stopped),-62.6,-3437,-12.8,0,,,,"tree builder given BUFx8 and BUFx12f (BUFx12f root) in place of BUFx24 throughout: tree buffers 2,733 to 2,010 um2, densest bin after the tree 0.972 to 0.955; tree stage -34.8 ps, +5.0 ps, 2,428 hold buffers, 55 min; unrepaired global route against p8j: setup -110.3 to -62.6 ps, TNS -28.9 to -3.44 ns, hold -97.7 to -12.8 ps, slew misses 2,173 to 476; p8l (placement density 0.55) -288.6 ps before the tree stage's setup repair, stopped; p8n (split-pass sizing) stopped"
-grt-4,8593a01,route stage to global route (p8m),-26.9,-193,5.0,0,,,267718,"p8m's tree (BUFx8 and BUFx12f); unrepaired -62.6 ps setup, TNS -3.44 ns, -12.8 ps hold, 476 slew misses; slew pass -142.2 ps (664 buffers), setup repair to -26.9 ps (29 endpoints), 278 hold buffers to +5.0 ps, 107 slew misses; 72 min at 4 threads, segmentation fault in the detailed router's destructor at exit after the database was written"
+grt-4,8593a01,route stage and detailed route (p8m; detailed route unfinished),-26.9,-193,5.0,0,,,267718,"p8m's tree (BUFx8 and BUFx12f); unrepaired -62.6 ps setup, TNS -3.44 ns, -12.8 ps hold, 476 slew misses; slew pass -142.2 ps (664 buffers), setup repair to -26.9 ps (29 endpoints), 278 hold buffers to +5.0 ps, 107 slew misses; 72 min at 4 threads, segmentation fault in the detailed router's destructor at exit after the database was written; detailed route at 12 threads: 113,727 and 30,445 violations after iterations 0 and 1 (route-7 122,148 and 32,033; p8j 226,289 and 114,873), 26,367 at 80 % of the 2nd, ended unfinished by the landing"

@@ -177,6 +177,11 @@ None of this has been routed in detail or judged by sign-off yet. Open:
   from 0.97 to 0.96: flops are 41 to 50 % of their area, chain-link hold
   cells 7 to 12 %. A placement density of 0.55 (p8l) started the tree
   stage's setup repair 85 ps worse than p8m and was stopped.
+  p8m's detailed route (`make route-detail`, 12 threads) read 113,727
+  violations after the 0th iteration (35 minutes) and 30,445 after the 1st
+  (36 minutes), near route-7's 122,148 and 32,033, where p8j's read 226,289
+  and 114,873; it stood at 26,367 at 80 % of the 2nd when this stop
+  landed and ended it, unfinished (grt-4).
   The seed buffer SRAM's clock pin reached 68.2 ps of slew on p8i's tree
   and 68.1 ps on p8m's (placement estimate). The ECO's clock step, now
   quick enough to run (about 40 s a round on route-7's routed database,
