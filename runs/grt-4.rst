@@ -106,7 +106,7 @@ violations after         route-7    p8j        p8m
 ======================== ========== ========== ==========
 
 It converged like route-7's, which ended with no violation after 31
-passes in 2 h 24 min, so this one would have needed until about 06:20. It
-was ended unfinished by this stop's landing at about 05:20, which the session's
-time allowed no later. The next session starts it again from the same
-`5_1_grt.odb`.
+passes in 2 h 24 min, so this one would have needed until about 06:20,
+after the latest time this session could land. It was ended unfinished by
+this stop's landing at about 05:20. The next session starts it again from
+the same `5_1_grt.odb`.
