@@ -91,15 +91,23 @@ route-detail:
 # has no density fill). The stock run target does not know these results, so
 # each step runs only when the stamp check removed its result, and fails if
 # the script left none.
+# With DTF_ECO_STAGE = 0 in flow/config.mk both steps copy the routed database.
+ECO_STAGE = $(shell sed -n 's/^export DTF_ECO_STAGE *= *//p' flow/config.mk)
+
 eco: route
 	$(STAMP) check eco
-	test -f $(RESULTS)/eco_placed.odb || $(ROUTE_ENV) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	test -f $(RESULTS)/eco_placed.odb || \
+		if [ "$(ECO_STAGE)" = 0 ]; then cp $(RESULTS)/5_route.odb $(RESULTS)/eco_placed.odb; \
+		else $(ROUTE_ENV) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco; fi
 	test -f $(RESULTS)/eco_placed.odb
 	$(STAMP) save eco
 
 eco-route: eco
 	$(STAMP) check eco_route
-	test -f $(RESULTS)/6_1_fill.odb || $(ROUTE_ENV) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route
+	test -f $(RESULTS)/6_1_fill.odb || \
+		if [ "$(ECO_STAGE)" = 0 ]; then cp $(RESULTS)/eco_placed.odb $(RESULTS)/6_1_fill.odb && \
+			cp $(RESULTS)/5_route.sdc $(RESULTS)/6_1_fill.sdc; \
+		else $(ROUTE_ENV) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route; fi
 	test -f $(RESULTS)/6_1_fill.odb -a -f $(RESULTS)/6_1_fill.sdc
 	$(STAMP) save eco_route
 

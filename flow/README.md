@@ -440,6 +440,14 @@ written as `6_1_fill.odb`, where the stock final stage would put its copy of
 `5_route.odb` (this platform has no density fill), and the stock final
 report, netlist and GDS follow it.
 
+The ECO is off for now (`DTF_ECO_STAGE = 0`). On p8o's routed database the
+global route of the 10,822 changed nets took 31 minutes and left 4,190
+edges over capacity, 3,928 of them on M6 and M7. The detailed router then
+stood at 3.75 million violations 40 % into its first pass, with the machine's
+47 GB in use, and it was stopped (eco-route-3). With the switch at 0 both
+steps copy the routed database, so `6_1_fill.odb` is `5_route.odb` as in
+the stock flow.
+
 ## Power grid
 
 | layer | use | width / pitch (um) |
