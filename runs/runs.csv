@@ -45,3 +45,4 @@ route-9,6f6f40f,detailed route of p8o,-136.2,-56306,-20.0,,0,,,"from grt-5's 5_1
 eco-p8o-1,6f6f40f,post-route ECO on route-9 (failed in legalization),-80.4,-24114,-12.8,,,,,"make eco NUM_CORES=12 on route-9's 5_route.odb: before the ECO -128.2 ps setup, TNS -55.1 ns, -20.0 ps hold, 2,447 slew misses (flow SDC, extraction); clock step 193 nets over 46 ps (worst 139.7 ps, store slot subtrees), 349 drivers sized up, 143 nets left under drivers with no larger size; slew repair 1,261 buffers, setup -153.8 to -80.4 ps on 5 % of 1,122 endpoints (1,692 Vt swaps), 830 left; 1,260 hold buffers to -12.8 ps (RSZ-0064); six BUFx24 slot subtree drivers without a site (DPL-0036), no database"
 eco-p8o-2,314a035,post-route ECO on route-9 (failed in placement check),-80.4,-24114,-12.8,,,,,"legalization rounds added (locked cells within 5 um of a cell without a site set free, DTF_ECO_UNLOCK_RADIUS, DTF_ECO_LEGALIZE_ROUNDS): 994 cells set free, every cell placed, max displacement 19.3 um; check_placement failed on the store port cells' padding (DPL-0011, 34 cells)"
 eco-p8o-3,314a035,post-route ECO on route-9,-80.4,-24114,-12.8,,,,,"padding taken off before the placement check and before the routing step's fillers: eco_placed.odb written in 30 min, 2,646 old instances moved or resized, 10,822 nets to route again; figures are the repair's own on the extraction with changed nets unwired (EST-0027); make eco-route started 19:33, stopped unfinished at the end of the session"
+eco-route-3,14a5ecc,routing of the post-route ECO on route-9 (stopped),,,,4190,,,,"global route of the 10,822 unwired nets in 31 min, 345,888 um, 4,190 edges over capacity (M6 2,771, M7 1,157); detailed route's first pass at 3,750,101 violations 40 % in, 47 GB and 16 GB of swap, stopped; the ECO is switched off (DTF_ECO_STAGE = 0, commit e943176) and route-9 goes on to the final stage unchanged"
