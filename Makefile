@@ -98,7 +98,8 @@ eco: route
 	$(STAMP) check eco
 	test -f $(RESULTS)/eco_placed.odb || \
 		if [ "$(ECO_STAGE)" = 0 ]; then cp $(RESULTS)/5_route.odb $(RESULTS)/eco_placed.odb; \
-		else $(ROUTE_ENV) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco; fi
+		else $(ROUTE_ENV) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract && \
+			$(ROUTE_ENV) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco; fi
 	test -f $(RESULTS)/eco_placed.odb
 	$(STAMP) save eco
 

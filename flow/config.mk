@@ -194,8 +194,9 @@ export DTF_GRT_PORT_HOLD_ROUNDS = 8
 
 # Post-route ECO on or off. Its routing on p8o's routed database stood at
 # 3.75 million violations 40 % into the first pass, at 47 GB (eco-route-3),
-# so until that is mended the routed database goes on to the final stage
-# unchanged, as the stock flow's density-fill copy would (0 = off).
+# because the database had been written after an extraction. The fix has
+# not run yet, so the routed database goes on to the final stage unchanged,
+# as the stock flow's density-fill copy would (0 = off).
 export DTF_ECO_STAGE = 0
 
 # Post-route ECO (flow/eco.tcl, stage eco): slew with this margin (%) under

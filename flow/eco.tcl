@@ -19,8 +19,10 @@
 set eco_database 5_route.odb
 source $::env(DTF_FLOW_DIR)/eco_session.tcl
 
-eco_step "extracting the routed database"
-eco_parasitics 5_4_eco_before
+# Parasitics of the routed database, extracted in a session of its own
+# (eco_extract.tcl), because the extraction rewrites the wires that this
+# session writes out
+read_spef $::env(OBJECTS_DIR)/5_4_eco_before.spef
 eco_report "before the ECO"
 
 # Snapshot: each instance's master and place, and each net's pins

@@ -90,12 +90,13 @@ if {![design_is_routed]} {
     error "ECO: the design has unrouted nets"
 }
 
+# Written before the figures, because the extraction rewrites the wires
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 if {$::env(DTF_ECO_REPORT_AFTER)} {
     eco_parasitics 5_5_eco_after
     eco_report "after the ECO"
 }
 
-# Written last, so that a stage that stopped leaves no result
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+# The SDC last, so that a stage that stopped leaves no whole result
 file copy -force $::env(RESULTS_DIR)/5_route.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
 eco_step "written"

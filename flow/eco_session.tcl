@@ -38,6 +38,8 @@ proc dtf_port_padding_clear {} {
 }
 
 define_process_corner -ext_model_index 0 X
+# The extraction rewrites the database's wires in memory, so no database is
+# written after it (eco-route-3)
 proc eco_parasitics {name} {
     extract_parasitics -ext_model_file $::env(RCX_RULES)
     set spef $::env(OBJECTS_DIR)/$name.spef

@@ -37,7 +37,7 @@ The machine's 47 GB were in use with 16 GB in swap, and the run was
 stopped. The router's marker warnings name nets in the west strip (x about
 26 um, y 131 to 139 um, the seed buffer's write queue, with `scan_en` tree
 nets among them) and near x 144 um, y 115 um. No violation report was
-written, so the kinds of violation are not known.
+written. The cause was traced afterwards (below).
 
 Result
 ------
@@ -49,3 +49,47 @@ which ``make eco`` and ``make eco-route`` copy the routed database, as the
 stock flow does when it has no density fill. The release database is
 therefore route-9 as routed, without the ECO's repairs. The ECO's placed
 database is kept outside the repository for the trace of the cause.
+
+Cause
+-----
+
+A trace on the two databases (``5_route.odb`` and the ECO's placed
+database, read with the odb API) found that the ECO had not changed a
+single kept wire itself. No net whose wire was kept has a new, moved or
+resized instance, and the special wires, rows, tracks, vias and blockages
+are the same. Every one of the 259,043 kept wires is instead exactly what
+``extract_parasitics`` alone makes of ``5_route.odb``: OpenRCX rewrites the
+wires of the database it extracts, in memory, and the ECO session wrote its
+database after the extraction at its start. The rewrite
+
+- drops all 460,226 patch wires that route-9's detailed router had added
+  (most of them for minimum area), and shortens 2,735 M3 line ends on 2,321
+  nets by 9 nm;
+- orders each wire as a tree in which a path can climb through stacked
+  vias and come back down. The detailed router's reader takes the layer
+  after a via from the layer the path started on, so it puts 795,043
+  segments of 202,031 nets on the wrong layer (a Python copy of the
+  reader's rule; none on route-9's own wires). 3,134 of the 3,138 markers
+  printed in the log lie on such a segment.
+
+The router's own checker (``check_drc``) on one 20 x 20 um box at the
+markers (x 20 to 40 um, y 125 to 145 um) gives the split. The checker stops
+at 10,000 of a kind, so the last two counts are lower bounds.
+
+=================================================== ===========
+database                                            violations
+=================================================== ===========
+route-9 (``5_route.odb``)                           28
+route-9 with only the patch wires removed           3,158
+route-9 after ``extract_parasitics`` alone          >= 56,268
+the ECO's placed database                           >= 52,003
+=================================================== ===========
+
+Fix
+---
+
+``flow/eco_extract.tcl`` extracts the routed database in a session that
+writes only the SPEF, and ``flow/eco.tcl`` reads that SPEF. ``flow/eco_route.tcl``
+writes ``6_1_fill.odb`` before it extracts for its closing figures. The ECO
+has not run again with the fix, and the check ran on one box, not on the
+whole die.

@@ -58,7 +58,7 @@ STAGES = {
         "results": ["5_*"],
     },
     "eco": {
-        "inputs": ["$results/5_route.odb", "$results/5_route.sdc", "flow/eco.tcl", "flow/eco_session.tcl",
+        "inputs": ["$results/5_route.odb", "$results/5_route.sdc", "flow/eco_extract.tcl", "flow/eco.tcl", "flow/eco_session.tcl",
                    "flow/port_padding.tcl",
                    "constraints/*.sdc"],
         "settings": ["DTF_ECO_*", "DTF_PORT_PAD", "DTF_HOLD_BUFFER", "HOLD_SLACK_MARGIN", "TNS_END_PERCENT"],

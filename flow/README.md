@@ -51,7 +51,7 @@ each other by their paths from the root, as sign-off does.
 | `cts_post.tcl` | `POST_CTS_TCL` | 4_1 clock tree |
 | `route_pre.tcl` | `PRE_GLOBAL_ROUTE_TCL` | 5_1 global route |
 | `route_post.tcl`, `port_padding.tcl` | `POST_GLOBAL_ROUTE_TCL` | 5_1 global route |
-| `eco.tcl`, `eco_session.tcl` | run by `make eco` | between 5 route and 6 final |
+| `eco_extract.tcl`, `eco.tcl`, `eco_session.tcl` | run by `make eco` | between 5 route and 6 final |
 | `eco_route.tcl`, `eco_session.tcl` | run by `make eco-route` | between 5 route and 6 final |
 | `final_report_pre.tcl` | `PRE_FINAL_REPORT_TCL` | 6 final report |
 | `check_place.tcl` | run by `make check-place` | |
@@ -383,8 +383,11 @@ at SS on route-7 (`runs/signoff-1.rst`), so a post-route ECO follows.
 
 ## Post-route ECO
 
-`make eco` runs `eco.tcl` on the routed database. It extracts the wires with
-the platform's RC rules and reads the flow SDC again, and its figures before
+`make eco` extracts the routed database with the platform's RC rules in a
+session that writes only the SPEF (`eco_extract.tcl`), because OpenRCX
+rewrites the wires of the database it extracts (eco-route-3, below). It then
+runs `eco.tcl` on the routed database with that SPEF and the flow SDC, and
+its figures before
 any change equal sign-off's at SS (-91.81 ps, TNS -9.40 ns, 10,522 slew
 pins). Then it
 
@@ -444,9 +447,15 @@ The ECO is off for now (`DTF_ECO_STAGE = 0`). On p8o's routed database the
 global route of the 10,822 changed nets took 31 minutes and left 4,190
 edges over capacity, 3,928 of them on M6 and M7. The detailed router then
 stood at 3.75 million violations 40 % into its first pass, with the machine's
-47 GB in use, and it was stopped (eco-route-3). With the switch at 0 both
+47 GB in use, and it was stopped (eco-route-3). The cause was the
+extraction at the start of the ECO session: OpenRCX had rewritten every
+kept wire in memory before the session wrote `eco_placed.odb`, dropping the
+router's 460,226 patch wires and ordering the rest so that the detailed
+router read 795,043 segments of 202,031 nets on the wrong layer. The
+extraction now runs in its own session, and `eco_route.tcl` writes its
+database before it extracts for its figures. With the switch at 0 both
 steps copy the routed database, so `6_1_fill.odb` is `5_route.odb` as in
-the stock flow.
+the stock flow. The ECO has not run again since this fix.
 
 ## Power grid
 
