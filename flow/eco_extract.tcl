@@ -10,6 +10,7 @@
 set eco_database 5_route.odb
 source $::env(DTF_FLOW_DIR)/eco_session.tcl
 
+eco_extraction_corner
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(OBJECTS_DIR)/5_4_eco_before.spef
 eco_step "routed database extracted"

@@ -37,10 +37,19 @@ proc dtf_port_padding_clear {} {
     utl::info FLW 978 "Padding taken off $cleared cells of the store's drain ports"
 }
 
-define_process_corner -ext_model_index 0 X
+# The extraction corner is defined just before each extraction and never at
+# the start of the session. A database written after define_process_corner
+# and before extract_parasitics cannot be read back (ORD-0054): the block's
+# extraction control is left with a stray "extracted" byte, so write_db writes
+# the extraction fields and read_db skips them.
+proc eco_extraction_corner {} {
+    define_process_corner -ext_model_index 0 X
+}
+
 # The extraction rewrites the database's wires in memory, so no database is
 # written after it (eco-route-3)
 proc eco_parasitics {name} {
+    eco_extraction_corner
     extract_parasitics -ext_model_file $::env(RCX_RULES)
     set spef $::env(OBJECTS_DIR)/$name.spef
     write_spef $spef
