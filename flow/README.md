@@ -453,7 +453,12 @@ kept wire in memory before the session wrote `eco_placed.odb`, dropping the
 router's 460,226 patch wires and ordering the rest so that the detailed
 router read 795,043 segments of 202,031 nets on the wrong layer. The
 extraction now runs in its own session, and `eco_route.tcl` writes its
-database before it extracts for its figures. With the switch at 0 both
+database before it extracts for its figures. With that fix the ECO's
+placed database could not be read back (ORD-0054): the session defined the
+extraction corner at its start, which leaves the block's extraction flag
+holding a stray byte under jemalloc, so `write_db` wrote extraction fields
+that `read_db` skipped. The corner is now defined just before each
+extraction. With the switch at 0 both
 steps copy the routed database, so `6_1_fill.odb` is `5_route.odb` as in
 the stock flow. The ECO has not run again since this fix.
 
