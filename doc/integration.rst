@@ -5,9 +5,10 @@ Derwent-DTF is delivered as one hard block, ``dtf``, of 365.04 x 261.36 um.
 Each chip carries two copies, one per tracker sector. ``make handoff`` writes
 the views of the block from its final database into ``build/handoff`` and
 reads each one back with the tool that uses it (see Views). The block is not
-signed off. The views and figures on this page come from route-7, the best
-routed database so far (the layout of commit 030f938), and every open item at
-the end applies to them.
+signed off. The views and figures on this page come from release 1.0, whose
+layout is route-9 without the post-route ECO, made by the release run
+release-1 (``make signoff`` and ``make handoff`` from commit 9296488), and
+every open item at the end applies to them.
 
 Pins and floorplan
 ------------------
@@ -21,45 +22,45 @@ clock, resets, register port and scan ports sit on the south edge (M5), with
 ===== ==================== ===== ===== ========== ==================
 edge  pins                 count layer order      position (um)
 ===== ==================== ===== ===== ========== ==================
-south ``csr_bresp[1:0]``   2     M5    1 to 78    12.684 to 216.972
-south ``csr_rresp[1:0]``   2     M5    2 to 137   14.604 to 238.284
-south ``scan_in[39:0]``    40    M5    3 to 190   19.596 to 341.772
-south ``scan_out[39:0]``   40    M5    4 to 191   28.332 to 349.260
-south ``scan_en``          1     M5    11         58.476
-south ``rst_n``            1     M5    22         98.124
-south ``clk``              1     M5    42         182.556
-south ``csr_rdata[31:0]``  32    M5    49 to 162  208.140 to 253.740
-south ``rst_csr_n``        1     M5    59         211.980
-south ``clk_csr_phase``    1     M5    62         212.652
-south ``csr_rready``       1     M5    64         212.844
-south ``csr_wdata[31:0]``  32    M5    67 to 170  213.420 to 257.772
-south ``csr_awaddr[11:0]`` 12    M5    68 to 118  213.516 to 232.812
-south ``csr_awready``      1     M5    69         213.612
-south ``csr_bready``       1     M5    82         217.356
-south ``csr_bvalid``       1     M5    97         226.476
-south ``csr_awvalid``      1     M5    101        227.340
-south ``csr_wvalid``       1     M5    102        227.436
-south ``csr_wstrb[3:0]``   4     M5    103 to 110 227.628 to 231.564
-south ``csr_arready``      1     M5    109        231.372
-south ``csr_arvalid``      1     M5    111        231.660
-south ``csr_araddr[11:0]`` 12    M5    113 to 140 231.852 to 238.572
-south ``csr_rvalid``       1     M5    117        232.716
-south ``csr_wready``       1     M5    131        237.132
-west  ``seed_last``        1     M4    1          93.324
-west  ``seed_valid``       1     M4    2          93.612
-west  ``seed_event[3:0]``  4     M4    3 to 7     93.804 to 96.876
-west  ``seed_data[63:0]``  64    M4    6 to 157   96.204 to 174.252
-west  ``stub_last``        1     M4    8          99.852
-west  ``stub_valid[1:0]``  2     M4    9 to 10    100.044 to 100.524
-west  ``stub_event[3:0]``  4     M4    11 to 14   101.580 to 105.228
-west  ``stub_data[79:0]``  80    M4    15 to 140  107.436 to 135.564
-east  ``track_valid``      1     M4    1          53.196
+south ``scan_in[79:0]``    80    M5    1 to 270   14.988 to 355.500
+south ``csr_rresp[1:0]``   2     M5    2 to 162   21.516 to 224.556
+south ``scan_out[79:0]``   80    M5    3 to 271   22.284 to 359.244
+south ``csr_bresp[1:0]``   2     M5    5 to 151   26.892 to 223.116
+south ``scan_en``          1     M5    19         58.380
+south ``rst_n``            1     M5    33         79.692
+south ``clk``              1     M5    75         182.556
+south ``csr_rdata[31:0]``  32    M5    82 to 210  199.212 to 243.564
+south ``csr_araddr[11:0]`` 12    M5    87 to 109  204.108 to 210.636
+south ``csr_arready``      1     M5    96         204.972
+south ``csr_arvalid``      1     M5    111        211.308
+south ``csr_rvalid``       1     M5    115        212.364
+south ``csr_wdata[31:0]``  32    M5    116 to 204 212.748 to 240.876
+south ``csr_awaddr[11:0]`` 12    M5    129 to 155 218.796 to 223.884
+south ``csr_awready``      1     M5    134        219.276
+south ``csr_rready``       1     M5    136        220.620
+south ``csr_wstrb[3:0]``   4     M5    140 to 156 221.676 to 223.980
+south ``csr_bready``       1     M5    152        223.212
+south ``csr_bvalid``       1     M5    153        223.692
+south ``csr_wvalid``       1     M5    157        224.076
+south ``csr_awvalid``      1     M5    158        224.172
+south ``rst_csr_n``        1     M5    176        229.836
+south ``clk_csr_phase``    1     M5    178        230.316
+south ``csr_wready``       1     M5    184        232.812
+west  ``seed_data[63:0]``  64    M4    1 to 157   78.540 to 174.252
+west  ``seed_last``        1     M4    3          87.564
+west  ``stub_data[79:0]``  80    M4    4 to 95    87.660 to 102.348
+west  ``seed_valid``       1     M4    15         88.716
+west  ``seed_event[3:0]``  4     M4    50 to 66   92.076 to 93.612
+west  ``stub_valid[1:0]``  2     M4    72 to 76   96.492 to 96.972
+west  ``stub_last``        1     M4    73         96.684
+west  ``stub_event[3:0]``  4     M4    74 to 86   96.780 to 98.604
+east  ``track_valid``      1     M4    1          50.220
 east  ``track_last``       1     M4    2          58.380
-east  ``track_data[63:0]`` 64    M4    3 to 66    63.468 to 87.852
-east  ``track_event[3:0]`` 4     M4    67 to 70   92.460 to 99.468
+east  ``track_data[63:0]`` 64    M4    3 to 66    60.780 to 80.172
+east  ``track_event[3:0]`` 4     M4    67 to 70   86.604 to 95.148
 ===== ==================== ===== ===== ========== ==================
 
-Pins per edge: south 191, west 157, east 70.
+Pins per edge: south 271, west 157, east 70.
 
 The order is the pin's place along its edge, counted from the west end of
 the south edge and from the south end of the west and east edges. The
@@ -68,10 +69,6 @@ a bus are not contiguous, because the pin placer put each bit near its
 register, and their exact order is in the pin order file (``dtf_pins.tcl``).
 The table is generated from that file with
 ``python3 scripts/handoff/pin_table.py build/handoff/dtf_pins.tcl``.
-
-route-7 still has 40 scan chains. From the next layout run the scan ports
-are 80 wide (``scan_in[79:0]``, ``scan_out[79:0]``), still on the south
-edge, and the two scan rows above change with them.
 
 Power
 -----
@@ -113,6 +110,18 @@ that sign-off adds these figures to the power that the SRAMs' Liberty models
 give (about 2.55 mW at the workload), so the analysis draws about 4.95 mW from
 each 256x128 and 4.03 mW from the 256x64.
 
+==== ============ =============== ============== ========================
+rail current      worst drop      share of 2 %   where
+==== ============ =============== ============== ========================
+VDD  about 148 mA 7.4 mV, 1.06 %  53 %           the seed buffer's SRAM
+VSS  about 148 mA 10.5 mV, 1.50 % 75 %           the seed buffer's SRAM
+==== ============ =============== ============== ========================
+
+The block draws 103.6 mW at the bench's workload activity (sign-off's power
+group), which is about 148 mA on each rail at 0.7 V. The drops are sign-off's
+static analysis of release-1 with the bump feed above, so both rails meet the
+limit. They rest on the assumed SRAM power, and are estimates in that sense.
+
 Clocks and the register port
 ----------------------------
 
@@ -135,12 +144,12 @@ edge 4.
 =========== ======================== ============ ============
 clock       source                   arrival, SS  arrival, FF
 =========== ======================== ============ ============
-``clk``     pin ``clk``              447.4 ps     280.8 ps
-``clk_csr`` ``clk`` divided by 2     425.3 ps     256.8 ps
+``clk``     pin ``clk``              450.0 ps     267.6 ps
+``clk_csr`` ``clk`` divided by 2     414.4 ps     239.9 ps
 =========== ======================== ============ ============
 
 Each arrival is the mean over the clock's registers, taken in the func
-sessions of ``make handoff`` on route-7 with its SPEF, the derates of the
+sessions of ``make handoff`` on release-1 with its SPEF, the derates of the
 corner and the board-side driver on ``clk``.
 
 Resets
@@ -311,84 +320,86 @@ budgets. The wrapper's SDC is the handed-off func SDC with each port delay
 moved from its reference register to the ``clk`` pin. Flat timing counts a
 ``-max`` delay from the reference register's late clock arrival and a
 ``-min`` delay from its early one, so the wrapper adds the same two arrivals,
-taken from the flat session of the corner (488.7 and 406.2 ps for ``clk`` at
+taken from the flat session of the corner (494.8 and 405.2 ps for ``clk`` at
 SS). ``clk_csr`` is declared on the block's clock pin, and the two clocks are
 kept apart there, so that each port is checked against its own clock. The
 slack at every port is then compared with the same port in the flat session.
 
 The table gives the worst slack of each group of ports in ps, flat and
 around the models, and the range of the difference (model minus flat) over
-the group's ports. The figures come from ``make handoff`` on route-7's final
-database, run from the checkout at commit 265697d with the changes described
-here.
+the group's ports. The figures come from ``make handoff`` in release-1, and
+the table is generated from its work files with
+``python3 scripts/handoff/boundary_table.py build/handoff/work``.
 
 ======================== ===== ======= ======== ============== ======= ======== ==============
 ports                    check SS flat SS model SS difference  FF flat FF model FF difference
 ======================== ===== ======= ======== ============== ======= ======== ==============
-``stub_*``               setup 44.8    47.2     +2.3 to +2.5   203.0   204.1    +0.9 to +1.1
-``stub_*``               hold  33.1    34.1     +0.8 to +1.4   15.9    16.4     +0.3 to +0.8
-``seed_*``               setup 301.2   303.6    +2.3 to +2.5   469.9   470.9    +0.9 to +1.1
-``seed_*``               hold  35.9    36.8     +0.8 to +1.2   16.1    16.5     +0.3 to +0.6
-``rst_n``, ``rst_csr_n`` setup 85.3    87.7     +2.4           282.1   283.2    +1.0 to +1.1
-``rst_n``, ``rst_csr_n`` hold  26.9    27.8     +0.8 to +1.0   16.9    17.3     +0.3 to +0.4
-``scan_in``              setup 0.5     2.9      +1.1 to +2.4   289.4   290.5    -0.4 to +1.1
-``scan_in``              hold  -38.2   -37.4    +0.8 to +3.1   -8.8    -8.5     +0.3 to +2.2
-``csr_*`` inputs         setup 485.3   450.0    -35.7 to -34.9 790.3   774.0    -16.7 to -15.9
-``csr_*`` inputs         hold  27.1    -8.3     -36.5 to -34.4 7.8     -8.1     -16.6 to -15.4
-``track_*``              setup 179.0   181.2    +2.1 to +10.8  377.2   379.6    +1.9 to +11.0
-``track_*``              hold  186.3   181.9    -6.8 to +1.1   101.2   95.8     -8.7 to -0.5
-``clk_csr_phase``        setup 346.0   348.5    +2.6           441.1   442.4    +1.4
-``clk_csr_phase``        hold  143.0   144.6    +1.6           72.2    72.3     +0.2
-``scan_out``             setup 343.4   345.3    +1.4 to +4.3   431.1   431.9    +0.6 to +4.2
-``scan_out``             hold  50.8    52.3     -0.5 to +2.9   22.1    22.3     -2.5 to +1.2
-``csr_*`` outputs        setup 861.6   863.7    +1.4 to +3.8   984.3   985.0    +0.5 to +3.0
-``csr_*`` outputs        hold  98.5    99.3     +0.4 to +2.8   50.6    49.8     -1.3 to +1.2
+``stub_*``               setup 10.3    11.8     +1.5 to +2.7   186.2   187.3    -0.7 to +1.2
+``stub_*``               hold  33.7    34.7     +0.8 to +4.0   21.1    21.4     +0.3 to +2.8
+``seed_*``               setup 292.0   294.6    +1.6 to +2.7   487.8   488.9    +0.1 to +1.1
+``seed_*``               hold  55.4    56.4     +0.8 to +3.0   19.8    20.1     +0.3 to +2.1
+``rst_n``, ``rst_csr_n`` setup 61.6    64.1     +2.5 to +2.6   281.6   282.8    +1.1 to +1.2
+``rst_n``, ``rst_csr_n`` hold  47.9    48.8     +0.8 to +0.9   13.4    13.8     +0.3
+``scan_in``              setup -136.2  -133.7   +0.6 to +2.6   238.2   239.3    -1.2 to +1.1
+``scan_in``              hold  59.5    60.7     +0.8 to +4.2   32.6    33.1     +0.3 to +2.7
+``csr_*`` inputs         setup 456.3   415.3    -42.6 to -40.8 763.8   745.9    -19.2 to -17.8
+``csr_*`` inputs         hold  34.1    -8.5     -42.6 to -40.2 10.8    -7.9     -18.6 to -16.9
+``track_*``              setup 150.3   154.3    +3.1 to +9.9   356.2   361.5    +3.6 to +10.3
+``track_*``              hold  190.2   187.7    -6.0 to +0.0   106.4   101.7    -8.0 to -2.0
+``clk_csr_phase``        setup 358.9   361.2    +2.3           442.6   443.5    +0.9
+``clk_csr_phase``        hold  138.0   140.5    +2.5           71.7    72.5     +0.8
+``scan_out``             setup 278.9   280.6    +1.4 to +5.0   406.7   407.8    +0.5 to +6.1
+``scan_out``             hold  51.8    53.5     -0.9 to +3.0   19.9    20.2     -4.2 to +1.2
+``csr_*`` outputs        setup 825.8   827.7    +1.4 to +4.1   965.1   965.7    +0.5 to +3.8
+``csr_*`` outputs        hold  98.5    99.6     +0.2 to +3.0   49.2    48.9     -1.9 to +1.2
 ======================== ===== ======= ======== ============== ======= ======== ==============
 
-Before these changes the models read 56 to 118 ps more slack than flat
-timing at the ``clk`` inputs at SS (28 to 49 ps at FF), up to 62 ps at the
-register port's inputs and up to 45 ps at the outputs, and they passed
-``scan_in[29]``, whose hold misses by 38.2 ps flat. Three faults of the
-hand-off scripts made up the gap. The models carried no derates, which
-``write_timing_model`` sets aside, so each check lost the 5 % early and up
-to 10.25 % late derate on the clock insertion and the data path (about
-45 ps of a hold check at the ``clk`` inputs at SS). The wrapper placed every
-budget at the mean register arrival, where flat timing takes the reference
-register's late arrival for ``-max`` and its early one for ``-min`` (41 ps
-either way for ``clk`` at SS). And the model's output arcs served hold with
-late delays. Two smaller faults showed once those were fixed: a model
-written with the board-side driver on its inputs and the 5 fF on its
-outputs counted both a second time around the wrapper (up to 16 ps at
+On route-7, before the hand-off scripts were mended, the models read 56 to
+118 ps more slack than flat timing at the ``clk`` inputs at SS (28 to 49 ps
+at FF), up to 62 ps at the register port's inputs and up to 45 ps at the
+outputs, and they passed ``scan_in[29]``, whose hold misses by 38.2 ps flat.
+Three faults of the hand-off scripts made up the gap. The models carried no
+derates, which ``write_timing_model`` sets aside, so each check lost the 5 %
+early and up to 10.25 % late derate on the clock insertion and the data path
+(about 45 ps of a hold check at the ``clk`` inputs at SS). The wrapper
+placed every budget at the mean register arrival, where flat timing takes
+the reference register's late arrival for ``-max`` and its early one for
+``-min`` (41 ps either way for ``clk`` at SS). And the model's output arcs
+served hold with late delays. Two smaller faults showed once those were
+fixed: a model written with the board-side driver on its inputs and the 5 fF
+on its outputs counted both a second time around the wrapper (up to 16 ps at
 ``scan_out``, which a ``BUFx2`` drives).
 
 The remaining differences have these causes.
 
 - ``clk`` inputs, ``rst_*``, register port outputs, ``clk_csr_phase`` and
-  ``scan_out`` (up to +4.3 ps): the board-side driver on ``clk``. Flat
-  timing derates its delay (7.7 ps early and 10.4 ps late at SS), and the
-  wrapper, which holds no derates, gives 9.7 ps both ways. The clock
-  therefore reaches the model 2.0 ps late for setup and 0.7 ps early for
-  hold.
-- ``csr_*`` inputs (35 ps below flat at SS, 16 ps at FF, both checks): flat
-  timing removes 37.3 ps of reconvergence pessimism at SS on the divider's
+  ``scan_out`` (up to +6.1 ps): the board-side driver on ``clk``. Flat
+  timing derates its delay, and the wrapper, which holds no derates, does
+  not (on route-7, 7.7 ps early and 10.4 ps late at SS against 9.7 ps both
+  ways), so the clock reaches the model a little late for setup and early
+  for hold.
+- ``csr_*`` inputs (40 to 43 ps below flat at SS, 17 to 19 ps at FF, both
+  checks): flat timing removes the reconvergence pessimism on the divider's
   path, which the reference register and the capturing register of
   ``clk_csr`` share. The model folds that path into its arcs and can't share
   it with anything. A master on the chip's ``clk`` shares none of it either,
   so the model's figure is the one to expect at the chip, and there the
-  register port's inputs miss their hold budget by up to 8.3 ps at SS and
-  8.1 ps at FF.
-- ``track_*`` (up to +10.8 ps setup at SS and +11.0 ps at FF, and hold up
-  to 8.7 ps below flat): the model's output arcs are the last driver's own
+  register port's inputs miss their hold budget by up to 8.5 ps at SS and
+  7.9 ps at FF.
+- ``track_*`` (up to +9.9 ps setup at SS and +10.3 ps at FF, and hold up
+  to 8.0 ps below flat): the model's output arcs are the last driver's own
   table shifted to the model's delay and indexed by the total load, so they
   see the chip's load at the driver and not across the wire behind it. The
-  track stream's last buffers sit far from the east edge. At
-  ``track_data[16]`` at SS, for example, the 5 fF adds 0.1 ps to the
+  track stream's last buffers sit far from the east edge. On route-7, at
+  ``track_data[16]`` at SS for example, the 5 fF adds 0.1 ps to the
   ``BUFx16f`` that drives it and 12.2 ps to the wire to the pin, whose
   transition goes from 106 to 142 ps (flat timing in a session of its own,
   with and without the load).
 
-``make handoff`` therefore fails on route-7, because the track outputs read
-more than 5 ps better around the models than flat. The report lists every
+``make handoff`` therefore fails on release-1, as it did on route-7, because
+the track outputs read more than 5 ps better around the models than flat (27
+port checks at SS over the 5 ps tolerance). Every view is written and read
+back before that comparison. The report lists every
 port that misses in flat timing with its slack around the models, and the
 target fails when a model passes such a port. Until the track outputs agree,
 the chip should close timing at the block's ports with the block's netlist
@@ -408,23 +419,26 @@ estimate too.
 Open items
 ----------
 
-- The block is not signed off (``signoff/pending``). On route-7 setup at SS
-  with aging misses by 91.8 ps (534 endpoints), hold misses by up to
-  38.2 ps at ``scan_in[29]``, slew is over 70 ps at 10,522 pins, clock slew
-  reaches 119.0 ps, 23 port registers lie beyond 30 ps of the mean clock
-  arrival, the trunk has 75.3 % of its wire on M6 and M7, and the static IR
-  drop is 4.27 % (VDD) and 3.89 % (VSS).
-- The views will change. route-7 is an earlier synthesis of the RTL with 40
-  scan chains, without the post-route ECO, the synthesis hook that keeps the
-  RTL's register names, the new power grid and the clock tree changes. The
-  current RTL has 80 chains (``scan_in[79:0]``, ``scan_out[79:0]``), and the
-  pin table above will be generated again from its pin order file.
-- Around the models the register port inputs miss hold by up to 8.3 ps at
-  SS and 8.1 ps at FF, which flat timing does not show, since it removes the
-  reconvergence pessimism of the divider's path (section Timing models). The
-  ``track_*`` outputs read up to 11 ps more setup slack around the models
-  than flat, so ``make handoff`` fails on route-7 by its 5 ps tolerance. The
-  transition at ``track_data[16]`` is 142 ps at SS, over the 70 ps limit.
+- The block is not signed off (``signoff/pending``). On release-1 setup at
+  SS with aging misses by 136.2 ps (1,104 endpoints, most of them the
+  pending store's read path, 23 of them ``scan_in`` ports), hold misses by
+  up to 60.3 ps on scan links from ``clk_csr`` registers into ``clk``
+  registers, slew is over 70 ps at 2,447 pins at SS, clock slew reaches
+  147.0 ps, 29 port registers lie beyond 30 ps of their clock's mean
+  arrival, and the trunk has 77.5 % of its wire on M6 and M7. The
+  comparison with the RTL leaves 1,335 registers unproved. The IR drop
+  meets its limit.
+- The views will change. Release 1.0 is route-9 without the post-route
+  ECO, whose routing has not run to its end. The ECO repairs slew, hold and
+  part of setup, so the next database will differ in its cells and wires,
+  and the next pass changes the pending store's read path and the func
+  SDC (a setup-only false path from ``scan_in``).
+- Around the models the register port inputs miss hold by up to 8.5 ps at
+  SS and 7.9 ps at FF, which flat timing does not show, since it removes the
+  reconvergence pessimism of the divider's path (section Timing at the
+  boundary). The ``track_*`` outputs read up to 10.3 ps more setup slack
+  around the models than flat, so ``make handoff`` fails on release-1 by its
+  5 ps tolerance.
 - Models were written for func only. Shift mode at the chip, and the TT
   corner, have no model. The flat shift sessions of the hand-off still hold
   ``scan_en`` at 1, so their port slacks leave the registers behind clock
