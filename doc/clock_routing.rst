@@ -18,45 +18,45 @@ lists the trunk nets with the most wire off M6 and M7. The target fails
 with a non-zero exit when the share is under 95 %, after the report is
 written.
 
-Result on route-7
------------------
+Result on release 1.0
+---------------------
 
-The figures below are from ``make clock-report`` on route-7's final
-database, the routed database of commit 030f938, run from the checkout at
-commit 61e1bfb. That database is the best routed one so far, and it is not
-signed off.
+The figures below are from ``make clock-report`` in the release run
+(release-1), on the final database of route-9 without the post-route ECO,
+from commit 9296488. That database is release 1.0, and it is not signed off.
 
 ====== ================ ======= ================ =======
 layer  trunk (um)       share   leaf (um)        share
 ====== ================ ======= ================ =======
-M2     1,270            2.0 %   26,319           22.4 %
-M3     1,866            2.9 %   46,973           39.9 %
-M4     6,022            9.5 %   27,943           23.7 %
-M5     6,562            10.3 %  11,636           9.9 %
-M6     26,513           41.7 %  4,269            3.6 %
-M7     21,286           33.5 %  524              0.4 %
-total  63,519           100 %   117,663          100 %
+M2     1,608            1.8 %   26,936           25.2 %
+M3     2,386            2.7 %   41,520           38.9 %
+M4     7,872            9.0 %   30,124           28.2 %
+M5     7,750            8.9 %   5,234            4.9 %
+M6     41,831           48.0 %  2,761            2.6 %
+M7     25,707           29.5 %  229              0.2 %
+total  87,154           100 %   106,804          100 %
 ====== ================ ======= ================ =======
 
-The trunk has 2,327 nets and the leaves 3,767. M6 and M7 carry 75.3 % of
-the trunk wire, so the target of 95 % is not met.
+The trunk has 3,621 nets and the leaves 4,723. M6 and M7 carry 77.5 % of
+the trunk wire, so the target of 95 % is not met (route-7: 75.3 % of
+63,519 um).
 
-The wire off M6 and M7 (15,720 um) is spread evenly over the trunk. Nets
-that drive only buffers leave 24.7 % of their wire below M6, nets that
-drive only clock gates 25.4 %. The worst single nets are short branches
-under the pending store's slot clock gates, 110 to 190 um long, with half
-or more of their wire on M2 to M5, for example:
+The wire off M6 and M7 (19,616 um) is again spread over the trunk. Nets
+that drive only buffers leave 22.5 % of their wire below M6, nets that drive
+only clock gates 25.1 %. The worst single nets are branches under the
+pending store's slot clock gates, 75 to 160 um long, with two thirds or more
+of their wire on M2 to M5, for example:
 
-============================================================================ ========= ===============
-net                                                                          wire (um) off M6, M7 (um)
-============================================================================ ========= ===============
-``clknet_2_2_0_u_stub_binner/u_store/g_page[19].u_page/g_slot[7].slot_clk``  157.3     117.6
-``clknet_2_0_0_u_stub_binner/u_store/g_page[15].u_page/g_slot[13].slot_clk`` 186.8     115.9
-``clknet_2_2_0_u_stub_binner/u_store/g_page[4].u_page/g_slot[9].slot_clk``   115.3     108.7
-============================================================================ ========= ===============
+=============================================================================== ========= ===============
+net                                                                             wire (um) off M6, M7 (um)
+=============================================================================== ========= ===============
+``clknet_2_0_0_u_stub_binner/u_store/g_page[5].u_page/g_slot[13].slot_clk``     155.6     120.5
+``clknet_2_0__leaf_u_stub_binner/u_store/g_page[6].u_page/g_slot[13].slot_clk`` 131.5     101.8
+``clknet_0_u_stub_binner/u_store/g_page[18].u_page/g_slot[14].slot_clk``        114.0     96.9
+=============================================================================== ========= ===============
 
-route-7 routed its clock nets without the tree builder's non-default rules,
-with M6 as the preferred lowest clock layer (``MIN_CLK_ROUTING_LAYER``),
-which global routing treats as a preference and not as a bound. This report
-shows where the wire lies, not why the router put it there. The miss stands
-in ``signoff/pending`` (trunk_layers).
+The clock nets were routed with M6 as the preferred lowest clock layer
+(``MIN_CLK_ROUTING_LAYER``), which global routing treats as a preference and
+not as a bound, and M6 and M7 carry a global-route derate of 0.10. This
+report shows where the wire lies, not why the router put it there. The miss
+stands in ``signoff/pending`` (trunk_layers).

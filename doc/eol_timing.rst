@@ -58,30 +58,28 @@ reference register that the shift SDC picked while ``scan_en`` was held.
 bad input for this check, and the report must then fail with registers
 without a clock.
 
-Result on route-7
------------------
+Result on release 1.0
+---------------------
 
-The figures below come from ``make eol-report`` on route-7's final database
-and SPEF (the routed database of commit 030f938), run from the checkout at
-commit 1b5ffc0 with the shift-mode change above. That database is the best
-routed one so far. It is not the signed-off database, and setup is not met
-on it. The ``func`` figures are the same as from the earlier run at commit
-46558e5.
+The figures below come from ``make eol-report`` in the release run
+(release-1), on the final database and SPEF of route-9 without the
+post-route ECO, from commit 9296488. That database is release 1.0. It is not
+signed off, and setup is not met on it.
 
 Mode ``func``:
 
 ============== ====================== ========== ======== =========== =======
 capture clock  path group             endpoints  WNS (ps) TNS (ps)    failing
 ============== ====================== ========== ======== =========== =======
-clk            input to register      262        0.5      0           0
-clk            register to clock gate 705        -91.8    -845.2      30
-clk            register to output     111        179.0    0           0
-clk            register to register   69,821     -86.6    -8,552.8    504
-clk_csr        input to register      226        371.6    0           0
-clk_csr        register to clock gate 32         385.6    0           0
-clk_csr        register to output     39         861.6    0           0
-clk_csr        register to register   2,498      391.1    0           0
-all            all                    73,694     -91.8    -9,397.9    534
+clk            input to register      303        -136.2   -1,197.2    23
+clk            register to clock gate 681        38.6     0           0
+clk            register to output     151        150.3    0           0
+clk            register to register   70,572     -128.2   -55,108.7   1,081
+clk_csr        input to register      745        456.3    0           0
+clk_csr        register to clock gate 32         406.8    0           0
+clk_csr        register to output     39         825.8    0           0
+clk_csr        register to register   1,979      462.4    0           0
+all            all                    74,502     -136.2   -56,306.0   1,104
 ============== ====================== ========== ======== =========== =======
 
 Mode ``shift`` (``clk`` at 10 ns, ``scan_en`` free):
@@ -89,43 +87,44 @@ Mode ``shift`` (``clk`` at 10 ns, ``scan_en`` free):
 ============== ====================== ========== ======== =========== =======
 capture clock  path group             endpoints  WNS (ps) TNS (ps)    failing
 ============== ====================== ========== ======== =========== =======
-clk            input to register      1,625      4,293.1  0           0
-clk            register to clock gate 737        8,774.1  0           0
-clk            register to output     150        4,547.7  0           0
-clk            register to register   71,182     8,779.4  0           0
-all            all                    73,694     4,293.1  0           0
+clk            input to register      1,665      4,240.5  0           0
+clk            register to clock gate 713        8,904.5  0           0
+clk            register to output     190        4,522.0  0           0
+clk            register to register   71,934     8,737.7  0           0
+all            all                    74,502     4,240.5  0           0
 ============== ====================== ========== ======== =========== =======
 
-All 35,861 registers are clocked and reached by a timed path in both modes.
-With the shift SDC's case analysis kept (``--hold-scan-enable``, the bad
-input that ``make handoff-bad`` runs), the same database is timed only in
-part, and the report fails:
+All 36,257 registers are clocked and reached by a timed path in both modes.
+
+The worst ``func`` paths are of two kinds. The 23 input paths are
+``scan_in`` ports into scan inputs through the shift paths' chain-link hold
+cells (``scan_in[33]`` to ``u_engine[0].u_kalman/step_square_2[2]``,
+-136.2 ps). With ``scan_en`` held at 0 no flop selects its scan input, so
+these paths carry nothing in func mode; the next pass gives them a
+setup-only false path with a proof. The 1,081 register paths are the
+pending store's read path, from the ``port_page``, ``row_select`` and slot
+registers into the memory registers (``port_page[10]`` to
+``g_memory[2].addr[1]``, -128.2 ps), and a few into ``elder_memory``. Every
+clock gate enable, the seed buffer's among them (signoff-2's worst class),
+has at least 38.6 ps to spare. The register domain on ``clk_csr`` has more than 400 ps left
+everywhere.
+
+These figures agree with the end-of-life measurement and with sign-off's
+setup at SS on the same database (-136.2 ps, 1,104 endpoints, TNS
+-56.31 ns). Any path through an SRAM rests on the typical-only SRAM model
+with its 10 % derate, so its slack is an estimate. The post-route ECO is
+not in these figures.
+
+On route-7 (commit 030f938, signoff-2) the same report gave func -91.8 ps
+and 534 failing endpoints, shift +4,293.1 ps. With the shift SDC's case
+analysis kept (``--hold-scan-enable``, the bad input that ``make
+handoff-bad`` runs), that database was timed only in part and the report
+failed, as it must:
 
 ============================ =================== ==================
-shift mode                   ``scan_en`` held    ``scan_en`` free
+shift mode, route-7          ``scan_en`` held    ``scan_en`` free
 ============================ =================== ==================
 endpoints timed              14,378              73,694
 registers without a clock    28,938              0
 WNS (ps)                     4,525.4             4,293.1
 ============================ =================== ==================
-
-The worst shift endpoints are now functional inputs of the register map
-(``csr_awvalid`` to ``u_csr_regs/g_map[27].word[21]``, 4,293.1 ps), which
-shift alone would not time. They have half of the 10 ns cycle outside the
-block, so they say little about the scan paths, which all have at least that
-much slack.
-Sign-off found shift setup met on the same database too (signoff-2).
-
-The worst ``func`` paths are the clock gate enables of the seed buffer's
-write queue, fed from ``u_event_control/seed_in_word[62]`` (-91.8 ps), and the
-pending store's drain ports in the binner, from
-``u_stub_binner/u_store/head_bank[27]`` to ``g_memory[1].addr[1]`` (-86.6 ps)
-and from the ``port_page`` registers to the drain data registers (up to
--71.9 ps). The stub inputs meet their budget with 0.5 ps to spare. The
-register domain on ``clk_csr`` has more than 370 ps left everywhere.
-
-These figures agree with the end-of-life measurement and with sign-off's
-setup at SS on the same database (-91.8 ps, 534 endpoints, TNS -9.40 ns). Any
-path through an SRAM rests on the typical-only SRAM model with its 10 %
-derate, so its slack is an estimate. The post-route ECO has no routed result
-yet, so its repair (to -13.2 ps on the flow SDC) is not in these figures.

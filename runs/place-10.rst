@@ -1,5 +1,5 @@
-Placement of the store's page-side alignment (place-10)
-=======================================================
+Placement of the store's page-side alignment (place-10, place-11)
+=================================================================
 
 Branch ``next-pass`` at commit 9971e30 holds two changes for the next pass,
 both aimed at route-9's setup misses:
@@ -52,10 +52,36 @@ also feeds the page's own next-state logic, so it is the worst start at
 1075.0 ps, 1.8 ps longer than the worst start before. The slot registers
 lost 32 ps to the rotation behind the row mux.
 
-The next step is a registered one-hot rotate select in each page, loaded
-with the decode of the next read slot as ``row_select`` is, so that no
-decode and no shared register stands in the rotation. It keeps every cycle.
-The branch has not been routed.
+The next step was a registered one-hot rotate select in each page,
+``bank_select``, loaded with the decode of the next read slot as
+``row_select`` is, so that no decode and no shared register stands in the
+rotation (commit a8cfaf1, 80 flops). Its invariant (it always equals the
+decode of ``read_slot``) and its equivalence with the previous RTL were
+proved in two parts, each seen to fail on a wrong copy; the one-step miter
+of the whole store was undecided after 25 minutes and is not counted. The
+bench passed with its figures unchanged.
+
+Placed the same way (place-11, 47 minutes at 4 threads), it took
+``read_slot`` off the read path, but ``row_select`` then became the worst
+start at 1072.0 ps, 1.2 ps short of place-9's worst. The repair began with
+1,609 failing endpoints and ended at +0.8 ps with none.
+
+============== ============ ============ ============
+start          place-9      place-10     place-11
+============== ============ ============ ============
+``port_page``  1073.2 ps    994.9 ps     1012.4 ps
+``row_select`` 1063.8 ps    1034.3 ps    1072.0 ps
+slot registers 1021.8 ps    1054.2 ps    1034.8 ps
+``read_slot``  no path      1075.0 ps    no path
+``fill``       962.1 ps     946.0 ps     943.1 ps
+============== ============ ============ ============
+
+Rearranging the logic within the cycle has not shortened the class as a
+whole: every start still runs through a page's row mux and alignment, a
+port's page mux across the store and a memory's port mux by the SRAM row.
+What is left is a register between the port mux and the memory registers,
+which changes when a word moves and so needs the cycle model, the bench
+and a review of the drain's timing. Neither branch commit has been routed.
 
 Mutants
 -------

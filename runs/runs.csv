@@ -48,3 +48,4 @@ eco-p8o-3,314a035,post-route ECO on route-9,-80.4,-24114,-12.8,,,,,"padding take
 eco-route-3,14a5ecc,routing of the post-route ECO on route-9 (stopped),,,,4190,,,,"global route of the 10,822 unwired nets in 31 min, 345,888 um, 4,190 edges over capacity (M6 2,771, M7 1,157); detailed route's first pass at 3,750,101 violations 40 % in, 47 GB and 16 GB of swap, stopped; the ECO is switched off (DTF_ECO_STAGE = 0, commit e943176) and route-9 goes on to the final stage unchanged"
 place-10,9971e30,detailed placement (branch next-pass),-2.4,-2,,,,,245059,"pending store pages align their own head words, func SDC cuts setup from scan_in; 777 failing endpoints before repair (place-9 120), 77 min at 4 threads; store read path at the memory registers: port_page 1073.2 to 994.9 ps, read_slot now worst start at 1075.0 ps (before no path), slot registers 1021.8 to 1054.2 ps"
 release-1,9296488,make signoff and make handoff from a fresh clone (release 1.0),-136.2,-56306,-60.3,0,0,38437.5,267947,"route-9 without the post-route ECO; SIGNOFF FAIL only on the stale dtf:ir row (IR 1.06 % and 1.50 %, met), open: rtl, slack, clocks, electrical, goals; project checks: scan flush (80 chains) and four-state pass, clock slew 147.0 ps, 29 port registers beyond 30 ps, trunk 77.5 %, Vt mix 21.3 % SLVT; make handoff wrote and read back every view, failed its 5 ps model tolerance at the track outputs; 2 h 55 min"
+place-11,a8cfaf1,detailed placement (branch next-pass),0.8,0,,,,,243746,"registered one-hot rotate select (bank_select) in each store page; 1,609 failing endpoints before repair; store read path at the memory registers: row_select worst start at 1072.0 ps (place-9 1073.2), port_page 1012.4, slots 1034.8, read_slot off the path; 47 min at 4 threads"
