@@ -93,3 +93,44 @@ writes only the SPEF, and ``flow/eco.tcl`` reads that SPEF. ``flow/eco_route.tcl
 writes ``6_1_fill.odb`` before it extracts for its closing figures. The ECO
 has not run again with the fix, and the check ran on one box, not on the
 whole die.
+
+Second attempt: the placed database could not be read
+-----------------------------------------------------
+
+With the extraction in a session of its own, ``make eco`` was run again on
+route-9 (checkout of commit 8fc186a, the ECO's own steps run directly). Its
+figures were those of eco-p8o to the last digit (-128.2 ps before, -80.4 ps
+after setup repair, 1,260 hold buffers, 2,646 instances moved or resized,
+10,822 nets to route), which confirms that the SPEF read from the separate
+session equals the in-session extraction. The routing step then stopped at
+once:
+
+.. code-block:: text
+
+   [ERROR ORD-0054] odb file .../eco_placed.odb is invalid: basic_ios::clear: iostream error
+
+The database was written in the same way twice, 434,911,673 bytes both
+times, and neither could be read. A trace in small sessions found the cause
+in the ECO session's start: it defined the extraction corner
+(``define_process_corner``), and with no extraction after it the block's
+"extracted" flag was left holding a stray byte (0x10 in this file) under
+jemalloc, which the flow preloads. ``write_db`` took any non-zero value as
+true and wrote 97 bytes of extraction fields, which ``read_db``, taking only
+1 as true, skipped, so it read the rest of the block out of step. Removing
+wires, fillers, resizing, new buffers, legalization and ``read_spef`` each
+left a database that read back. Clearing that one byte in a copy made the
+ECO's database readable, with 278,274 instances and 259,043 wired nets.
+
+Commit d3d3d60 defines the corner just before each extraction.
+
+Third attempt
+-------------
+
+``eco_route.tcl`` (with that fix) was started on the repaired copy of the
+placed database at 23:54, beside the release run. The database read back,
+and the global route gave the same figures as the first attempt (4,190
+edges over capacity, 31 minutes). The detailed router read 0 violations at
+10 % of its first pass, at 35 GB. It was held while the release run's
+reports needed the memory, and stopped at 00:59 by a memory guard when a
+sign-off check shared the machine (0 GB free, 9 GB of swap). It was started
+again at 01:06.

@@ -61,8 +61,11 @@ signoff run
 The verdict is SIGNOFF FAIL, and its only failed item is the pending list
 itself: the static IR drop now meets its limit, so the row ``dtf:ir``, kept
 from signoff-2, covered nothing and had to go. It was removed after the run.
-With it removed the same run reads SIGNOFF OPEN, because every other
-failing item is on the pending list. The design is not signed off.
+Every other failing item is on the pending list, so with the row removed
+the run reads SIGNOFF OPEN. From a clean clone of commit 278b141, which has
+the row removed, ``signoff run --only lock,design,ir`` on the same database
+passed all three groups (``ir`` 2 of 2 items, 20 minutes). The design is not
+signed off.
 
 Sign-off figures
 ----------------
