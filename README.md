@@ -148,7 +148,12 @@ report or a failing test, together, so that one synthesis follows:
 The branch `next-pass` holds the next changes, not yet in `main`: the pending
 store's pages align their own head words (commits 1461feb and a8cfaf1, proved
 cycle-equivalent, place-10) and the func SDC's setup-only false path from
-`scan_in` with `make scan-proof` (commit 8d342dc).
+`scan_in` with `make scan-proof` (commit 8d342dc). On the branch the mutation
+check passes with 28 of 30 caught. One survivor changes the page choice's
+fourth fill rank, which no output that the specification defines shows
+(place-10). The other inverts a bit of page 16's head rotation; whether the
+bench ever drains page 16 has not been studied. Both wait for a better test
+before the branch is merged.
 
 The outline for the lock follows from 53 % of the estimated placed area (the
 derivation is in `flow/README.md`, section Floorplan): die 365.04 x 261.36 um,
