@@ -15,13 +15,13 @@ clocks, placement parasitics; 50 minutes from synthesis at 4 threads).
 
 The worst 300 endpoints at placement (`make report-place`):
 
-========================================================= ===== ==========
-path group                                                 ends  worst (ps)
-========================================================= ===== ==========
-engine: ``read_layer_4`` to ``stubs_5`` (SRAM read select)     9      +7.8
-pending store: ``head_index`` to ``port_page`` (page choice) 285     +19.4
-engine: ``window_7`` to ``residual_8``                          2     +29.6
-========================================================= ===== ==========
+============================================================ ===== ==========
+path group                                                    ends worst (ps)
+============================================================ ===== ==========
+engine: ``read_layer_4`` to ``stubs_5`` (SRAM read select)       9       +7.8
+pending store: ``head_index`` to ``port_page`` (page choice)   285      +19.4
+engine: ``window_7`` to ``residual_8``                           2      +29.6
+============================================================ ===== ==========
 
 The write queue's clock gate enables, signoff-2's worst class, are no longer
 among them.
