@@ -132,5 +132,25 @@ and the global route gave the same figures as the first attempt (4,190
 edges over capacity, 31 minutes). The detailed router read 0 violations at
 10 % of its first pass, at 35 GB. It was held while the release run's
 reports needed the memory, and stopped at 00:59 by a memory guard when a
-sign-off check shared the machine (0 GB free, 9 GB of swap). It was started
-again at 01:06.
+sign-off check shared the machine (0 GB free, 9 GB of swap).
+
+Fourth attempt
+--------------
+
+Started again at 01:06 with the machine to itself. The global route again
+took 30 minutes with the same 4,190 edges over capacity. The detailed
+router's first pass read 0 violations at 10 % (35 GB), and printed one
+access fault:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_seed_buffer/u_write_queue/g_entry\[34\].word\[45\]$_DFF_P_/D does not have access point
+
+Its memory then grew past the machine's 47 GB with nothing else running, and
+the memory guard stopped it at 01:54 with 8 GB in swap, before the 20 % mark
+at which the first attempt had read millions. The fixed database therefore
+reads back and starts clean, but whether the first pass ends near route-9's
+own count is still unknown. The next attempt needs fewer router threads for
+less memory (route-9's whole detailed route peaked at 47.8 GB at 12), and
+the access fault is the case that ``eco_route.tcl`` already answers by
+taking the wires off the nets that lost access and routing again.

@@ -49,3 +49,4 @@ eco-route-3,14a5ecc,routing of the post-route ECO on route-9 (stopped),,,,4190,,
 place-10,9971e30,detailed placement (branch next-pass),-2.4,-2,,,,,245059,"pending store pages align their own head words, func SDC cuts setup from scan_in; 777 failing endpoints before repair (place-9 120), 77 min at 4 threads; store read path at the memory registers: port_page 1073.2 to 994.9 ps, read_slot now worst start at 1075.0 ps (before no path), slot registers 1021.8 to 1054.2 ps"
 release-1,9296488,make signoff and make handoff from a fresh clone (release 1.0),-136.2,-56306,-60.3,0,0,38437.5,267947,"route-9 without the post-route ECO; SIGNOFF FAIL only on the stale dtf:ir row (IR 1.06 % and 1.50 %, met), open: rtl, slack, clocks, electrical, goals; project checks: scan flush (80 chains) and four-state pass, clock slew 147.0 ps, 29 port registers beyond 30 ps, trunk 77.5 %, Vt mix 21.3 % SLVT; make handoff wrote and read back every view, failed its 5 ps model tolerance at the track outputs; 2 h 55 min"
 place-11,a8cfaf1,detailed placement (branch next-pass),0.8,0,,,,,243746,"registered one-hot rotate select (bank_select) in each store page; 1,609 failing endpoints before repair; store read path at the memory registers: row_select worst start at 1072.0 ps (place-9 1073.2), port_page 1012.4, slots 1034.8, read_slot off the path; 47 min at 4 threads"
+eco-route-4,d3d3d60,routing of the post-route ECO on route-9 (stopped),,,,4190,,,,"placed database repaired and read back; global route 30 min, same 4,190 over; first detailed pass 0 violations at 10 % (35 GB), one DRT-1231 access fault, then past 47 GB on its own and stopped by the memory guard at 01:54"

@@ -112,7 +112,9 @@ Open, each with its runs:
   databases it wrote: first into 3.75 million violations, because the
   database was written after an extraction that rewrites the wires, then
   as an unreadable file, because the extraction corner was defined before
-  the write. Both are fixed in the flow (eco-route-3), and the ECO stays
+  the write. Both are fixed in the flow (eco-route-3). The fourth attempt
+  read its database back and started its first pass with no violation, but
+  grew past the machine's 47 GB and was stopped (eco-route-4). The ECO stays
   switched off (`DTF_ECO_STAGE = 0`) until its routing has run to its end.
 
 ## Release
