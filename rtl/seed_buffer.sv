@@ -2,7 +2,8 @@
 // limits, wait in the write queue and are written in arrival order to the
 // 256x64 SRAM at {buffer, arrival number}, with the slice of every stored seed
 // kept in flops. Dispatch reads take the port first, and a write goes in every
-// cycle that dispatch leaves free.
+// cycle that dispatch leaves free, except while the write queue asks for the
+// port (write_first): dispatch then waits and the queue writes a seed a cycle.
 module seed_buffer #(
   parameter int NUM_ENGINES = 2
 ) (
@@ -28,12 +29,10 @@ module seed_buffer #(
   output logic                   seed_drop
 );
 
-  // Forty entries per engine. While a burst of 128 seeds arrives, an engine
-  // takes at most its 4 credits and 36 slot starts (14 in the first pass of
-  // the loop, 14 as those slots come back 56 cycles later, and 8 of the third
-  // pass), so dispatch holds the port for at most 40 cycles per engine and no
-  // more than 40 * NUM_ENGINES seeds wait.
-  localparam int QUEUE_DEPTH = (40 * NUM_ENGINES < 128) ? 40 * NUM_ENGINES : 128;
+  // Forty entries per engine. The queue never fills (write_first), and its
+  // depth sets how many seeds can wait before dispatch has to (Derwent-DTF
+  // specification, Budgets, Seed write queue).
+  localparam int QUEUE_DEPTH = 40 * NUM_ENGINES;
   localparam int SLICE_LIMIT = dtf_pkg::SLICE_SEEDS;
   localparam int EVENT_LIMIT = dtf_pkg::EVENT_SEEDS;
 
@@ -46,7 +45,7 @@ module seed_buffer #(
   logic [7:0]  in_event_count;
   logic [6:0]  in_slice_count;
   logic        in_slice_ok;
-  logic        queue_full;
+  logic        write_first;
   logic        accept;
 
   assign in_slice = in_word[63:62];
@@ -66,7 +65,7 @@ module seed_buffer #(
     end
   end
 
-  assign accept = in_valid & in_slice_ok & ~queue_full &
+  assign accept = in_valid & in_slice_ok &
                   (in_slice_count < 7'(SLICE_LIMIT)) & (in_event_count < 8'(EVENT_LIMIT));
 
   always_ff @(posedge clk) begin
@@ -124,7 +123,7 @@ module seed_buffer #(
     .push          (accept),
     .push_word     (queue_word),
     .push_buffer   (in_buffer),
-    .full          (queue_full),
+    .write_first   (write_first),
     .open_event    (open_event),
     .open_buffer   (open_buffer),
     .pop           (pop),
@@ -135,7 +134,8 @@ module seed_buffer #(
     .live_in_buffer(live_in_buffer)
   );
 
-  // port: dispatch read first, else the queue head
+  // port: dispatch read first, else the queue head; the queue's head first
+  // while it asks for the port
   logic       read_en;
   logic [6:0] read_index;
   logic       write_en;
@@ -260,6 +260,7 @@ module seed_buffer #(
     .set_slice     (record_slice),
     .set_index     (record_index),
     .writes_waiting(writes_waiting),
+    .write_first   (write_first),
     .read_en       (read_en),
     .read_index    (read_index),
     .read_word     (ram_rdata),

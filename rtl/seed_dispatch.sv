@@ -2,7 +2,8 @@
 // vector of the seed buffer entries it has still to take, and a registered
 // look-ahead that holds the lowest of them. Engines with a look-ahead and a
 // credit ask for the port, one read is granted per cycle in round robin, and
-// the word goes to the engine two cycles later.
+// the word goes to the engine two cycles later. No read is granted while the
+// write queue asks for the port (write_first).
 module seed_dispatch #(
   parameter int NUM_ENGINES = 2
 ) (
@@ -15,6 +16,7 @@ module seed_dispatch #(
   input  logic [1:0]                    set_slice,
   input  logic [6:0]                    set_index,
   input  logic                          writes_waiting,
+  input  logic                          write_first,
 
   output logic                          read_en,
   output logic [6:0]                    read_index,
@@ -42,7 +44,7 @@ module seed_dispatch #(
   // requests and round robin
   always_comb begin
     for (int e = 0; e < NUM_ENGINES; e++) begin
-      request[e] = ahead_valid[e] & (credits[e] != 3'd0);
+      request[e] = ahead_valid[e] & (credits[e] != 3'd0) & ~write_first;
     end
   end
 

@@ -1,6 +1,8 @@
 // Seeds waiting for the seed buffer port. Entries load through their own clock
 // gates and are read through a one-hot pointer into a head register, so that
-// the SRAM inputs come from flops. The slot of a push is registered as a
+// the SRAM inputs come from flops. While the count is DEPTH - 1, write_first
+// asks the port for a write in every cycle, so that a push never finds the
+// queue full. The slot of a push is registered as a
 // one-hot load select that drives the gate enables directly, and the word
 // follows from a stage register one cycle later. An entry or head is marked
 // dead when a new seed event opens in its buffer, and a dead head is
@@ -15,7 +17,7 @@ module seed_write_queue #(
   input  logic        push,
   input  logic [56:0] push_word,
   input  logic        push_buffer,
-  output logic        full,
+  output logic        write_first,
 
   input  logic        open_event,
   input  logic        open_buffer,
@@ -43,15 +45,30 @@ module seed_write_queue #(
   logic [DEPTH-1:0][56:0]  entry_word;
   logic [DEPTH-1:0]        entry_buffer;
 
-  assign full = count == COUNT_BITS'(DEPTH);
+  logic [COUNT_BITS-1:0]   next_count;
+
   assign load = (count != '0) & (~head_valid | pop);
 
-  // one-hot pointers and fill count
+  always_comb begin
+    next_count = count;
+    if (push && !load) begin
+      next_count = count + 1'b1;
+    end else if (load && !push) begin
+      next_count = count - 1'b1;
+    end
+  end
+
+  // one-hot pointers, fill count and write-first request
+  // write_first is high in exactly the cycles whose count is DEPTH - 1 (it is
+  // registered from the next count). The port then writes the head, or a dead
+  // head is discarded, so a load takes an entry in every such cycle and the
+  // count cannot rise: it never passes DEPTH - 1.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_select <= DEPTH'(1);
       read_select <= DEPTH'(1);
       count <= '0;
+      write_first <= 1'b0;
     end else begin
       if (push) begin
         write_select <= {write_select[DEPTH-2:0], write_select[DEPTH-1]};
@@ -59,13 +76,14 @@ module seed_write_queue #(
       if (load) begin
         read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
       end
-      if (push && !load) begin
-        count <= count + 1'b1;
-      end else if (load && !push) begin
-        count <= count - 1'b1;
-      end
+      count <= next_count;
+      write_first <= next_count >= COUNT_BITS'(DEPTH - 1);
     end
   end
+
+  // A push into a full queue would overwrite a waiting seed.
+  no_push_when_full: assert property (@(posedge clk) disable iff (!rst_n)
+                                      !(push && count == COUNT_BITS'(DEPTH)));
 
   // Slot decode a cycle ahead of the entries
   // The incoming word's cone (slice limits, accept) ends at these flops, so
