@@ -13,29 +13,9 @@ set ::clock_tree_built 1
 source $::env(DTF_FLOW_SDC)
 set_propagated_clock [all_clocks]
 
-# With both corners in one session, OpenSTA gives clk_csr's capture paths at
-# the fast corner the slow corner's latency from the port through the
-# divider (402 ps against 245 ps at a csr register), so every clk to clk_csr
-# path shows a hold miss of about 150 ps that one corner alone does not have.
-# The flow's hold repair spent 40 minutes on them in cts-3 and stalled at
-# -110.8 ps. Sign-off times these paths one corner at a time. The other
-# direction is optimistic for the same reason and is left in.
-set_false_path -hold -from [get_clocks clk] -to [get_clocks clk_csr]
-
-# Shift paths into the scan flops' SI pins are timed for setup over 8 cycles
-# of clk (9,072 ps), hold unchanged. Sign-off times them in shift mode only,
-# at the 10,000 ps shift period, and in func mode scan_en is held at 0, so no
-# functional path ends on SI; the flow's setup is still the stricter. Timed
-# at one cycle, the chain links with their hold cells became the worst
-# endpoints of p8g's setup repair (-58.1 ps on a predicted[10][80] SI pin),
-# whose moves include taking buffers out.
-set si_pins [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "name == SI"]
-if {[llength $si_pins] == 0} {
-    utl::error FLW 958 "No scan flop SI pin found for the shift multicycle"
-}
-set_multicycle_path -setup 8 -to $si_pins
-set_multicycle_path -hold 7 -to $si_pins
-utl::info FLW 959 "Shift multicycle on [llength $si_pins] SI pins"
+source $::env(DTF_FLOW_DIR)/scan_links.tcl
+dtf_csr_hold_exception
+dtf_shift_multicycle
 estimate_parasitics -placement
 # Chain-link hold cells go in first, ahead of the slew repair and one
 # legalization of both, so that setup is repaired on the placement that

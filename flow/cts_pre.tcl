@@ -33,11 +33,12 @@ if {[llength $dtf_sram_clocks] == 0} {
 }
 utl::info FLW 922 "Took [llength $dtf_sram_clocks] SRAM clock pins off their nets"
 
-# The clock divider's gate comes off the clock too, and cts_post.tcl puts it
-# back on the clock port's net, ahead of the tree. Hung on the tree like the
-# other gates, it started the clk_csr tree at the tree's full depth, and the
-# clk_csr registers arrived 690 ps after the clk registers (mean 1,421 ps
-# against 734 ps).
+# The clock divider's gate comes off the clock too, so that the tree builder
+# does not hang it on the tree like the other gates: that started the clk_csr
+# tree at the tree's full depth, and the clk_csr registers arrived 690 ps
+# after the clk registers (mean 1,421 ps against 734 ps). After the tree,
+# cts_clock.tcl hangs it on the clk tree net whose arrival is nearest the
+# wanted one.
 global dtf_divider_clock
 set dtf_divider_clock {}
 foreach inst [[ord::get_db_block] getInsts] {

@@ -366,7 +366,7 @@ eco_step "repair_timing done"
 # own latency, so those paths are read there, and each one under the margin
 # gets a delay buffer at its endpoint, one round at a time. The fast corner
 # is not read here, since it carries the slow latency and would over-repair.
-unset_path_exceptions -hold -from [get_clocks clk] -to [get_clocks clk_csr]
+dtf_csr_hold_exception_off
 set hold_buffer [[ord::get_db] findMaster $::env(DTF_HOLD_BUFFER)]
 set csr_ends [get_pins -of_objects [all_registers -clock clk_csr -cells] -filter "direction == input"]
 set port_buffers 0
@@ -396,7 +396,7 @@ for {set round 0} {$round < $::env(DTF_ECO_PORT_HOLD_ROUNDS)} {incr round} {
 if {$round == $::env(DTF_ECO_PORT_HOLD_ROUNDS)} {
     puts "Port hold: rounds ran out"
 }
-set_false_path -hold -from [get_clocks clk] -to [get_clocks clk_csr]
+dtf_csr_hold_exception
 eco_step "port hold buffers: $port_buffers"
 
 # Legalize the new and resized cells only

@@ -18,7 +18,8 @@ proc eco_step {message} {
 set ::clock_tree_built 1
 source $::env(DTF_FLOW_SDC)
 set_propagated_clock [all_clocks]
-set_false_path -hold -from [get_clocks clk] -to [get_clocks clk_csr]
+source $::env(DTF_FLOW_DIR)/scan_links.tcl
+dtf_csr_hold_exception
 set_dont_use $::env(DONT_USE_CELLS)
 set_placement_padding -global \
     -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \

@@ -9,6 +9,7 @@
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 source $::env(DTF_FLOW_DIR)/port_padding.tcl
+source $::env(DTF_FLOW_DIR)/scan_links.tcl
 proc report_route_figures {title} {
     puts "$title:"
     report_worst_slack -max
@@ -79,8 +80,8 @@ report_route_figures "After hold repair"
 write_db $::env(RESULTS_DIR)/5_1_grt_repaired.odb
 
 # Port hold into clk_csr registers
-# Inputs are timed from clk, so their paths into clk_csr registers fall under
-# the hold exception set after the tree (cts_post.tcl), and the repair above
+# Inputs are timed from clk, so their paths into clk_csr registers' data pins
+# fall under the hold exception set after the tree (scan_links.tcl), and the repair above
 # leaves them alone (signoff-1: scan_in[29] into a csr register's scan input
 # at -38.2 ps at SS). The exception comes off for this step. Only the slow
 # scene gives clk_csr its own latency in this session, so the paths are read
@@ -90,7 +91,7 @@ write_db $::env(RESULTS_DIR)/5_1_grt_repaired.odb
 # this session's slow scene is not exact either: on route-7's global route
 # it read scan_in[29] at -31.5 ps, a session with the slow corner alone at
 # -41.2 ps, and one with the fast corner alone at -20.6 ps.
-unset_path_exceptions -hold -from [get_clocks clk] -to [get_clocks clk_csr]
+dtf_csr_hold_exception_off
 # The incremental route starts before these buffers are made in odb, so that
 # it knows their nets when the legalization below moves them
 global_route -start_incremental
@@ -125,7 +126,7 @@ for {set round 0} {$round < $::env(DTF_GRT_PORT_HOLD_ROUNDS)} {incr round} {
 if {$round == $::env(DTF_GRT_PORT_HOLD_ROUNDS)} {
     utl::warn FLW 939 "Port hold: $round rounds ran out with paths left under the margin"
 }
-set_false_path -hold -from [get_clocks clk] -to [get_clocks clk_csr]
+dtf_csr_hold_exception
 utl::info FLW 938 "Port hold buffers: $port_buffers"
 
 detailed_placement
