@@ -160,3 +160,4 @@ include scripts/scan_flush/scan_flush.mk
 include scripts/measure/measure.mk
 include scripts/signoff.mk
 include scripts/handoff/handoff.mk
+include scripts/engines3/engines3.mk

@@ -24,3 +24,4 @@ ci-flow: ci-place
 ci:
 	$(MAKE) --no-print-directory -j 2 ci-function ci-flow
 	$(MAKE) --no-print-directory fourstate
+	$(MAKE) --no-print-directory engines3

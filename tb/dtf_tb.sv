@@ -368,9 +368,23 @@ module dtf_tb;
     int reported;
     logic [7:0] count;
     logic [7:0] seeds;
+    int last_input;
+    int could_start;
+    bit measured;
     count = summary[63:56];
     seeds = summary[55:48];
     received.sort();
+
+    // event line, before any check can stop the run
+    measured = stub_last_measured[number] && seed_last_measured[number];
+    last_input = stub_last_cycle[number] > seed_last_cycle[number] ? stub_last_cycle[number] : seed_last_cycle[number];
+    could_start = previous_track_last_seen && previous_track_last > last_input ? previous_track_last : last_input;
+    if (measured)
+      $display("event %0d closed at cycle %0d: %0d candidates, %0d seeds processed, %0d cycles after its later last and %0d after it could start",
+               number, cycle, count, seeds, cycle - last_input, cycle - could_start);
+    else
+      $display("event %0d closed at cycle %0d: %0d candidates, %0d seeds processed", number, cycle, count, seeds);
+
     if (summary[47:0] != '0)
       mismatch($sformatf("event %0d: summary %016h has nonzero bits 47:0", number, summary));
     if (int'(count) != received.size())
@@ -404,11 +418,7 @@ module dtf_tb;
       end
     end
 
-    if (stub_last_measured[number] && seed_last_measured[number]) begin
-      int last_input;
-      int could_start;
-      last_input = stub_last_cycle[number] > seed_last_cycle[number] ? stub_last_cycle[number] : seed_last_cycle[number];
-      could_start = previous_track_last_seen && previous_track_last > last_input ? previous_track_last : last_input;
+    if (measured) begin
       measured_events++;
       if (cycle - last_input > event_cycles_max)
         event_cycles_max = cycle - last_input;
