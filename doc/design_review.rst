@@ -5,10 +5,10 @@ The review of the plan against the requirements came before any design
 work. It worked concrete cases through the plan and reported only faults
 that a case could show. A second reading of the plan added S1 to S5. A review
 of the pending store's early start and of its older-event priority added P1
-and P2 and brought R2 and S4 up to date. Each row gives the failing case, its
-severity, the fix (now in :doc:`specification`) and the bench run or flow run
-that covers it. Bench runs
-are named as in ``design.json`` (``test=NAME``).
+and P2 and brought R2 and S4 up to date. Q1 and Q2 are faults of the built
+design and of the flow. Each row gives the failing case, its severity, the fix
+(now in :doc:`specification`) and the bench run or flow run that covers it.
+Bench runs are named as in ``design.json`` (``test=NAME``).
 
 .. list-table::
    :header-rows: 1
@@ -36,7 +36,7 @@ are named as in ``design.json`` (``test=NAME``).
        and 3 words of each slice still be written, because the engines read
        those layers only later (:doc:`specification`, section Budgets).
      - ``workload``: FIGURE ``event_cycles_own`` 389. FIGURE ``event_cycles``
-       is 536 there because of the two-event case (P1, open). The pending
+       is 566 there because of the two-event case (P1, open). The pending
        store asserts that no engine reads a memory while words of its buffer
        are still held.
    * - R3
@@ -76,9 +76,9 @@ are named as in ``design.json`` (``test=NAME``).
        engine dropped 21 seeds.
      - serious
      - Seeds are stored in arrival order with their slice in flops.
-     - ``slices`` (64 seeds in one slice, uneven slices).
-       The same cases with ``NUM_ENGINES`` = 3 need a simulation of the
-       project's own and are not run yet.
+     - ``slices`` (64 seeds in one slice, uneven slices), and the same
+       cases at ``NUM_ENGINES`` = 3 in ``make engines3``, which builds the
+       testbench outside sign-off with the dut at three engines.
    * - R8
      - The size estimate left out the pending store, valid bits, seed queues
        and hold buffers.
@@ -174,16 +174,20 @@ are named as in ``design.json`` (``test=NAME``).
        cycles into its slot and starts one cycle after the first event's
        ``track_last``. Both run 305 cycles, so its ``track_last`` comes at
        least 1 + 305 + 1 + 305 - 127 = 485 cycles after its ``seed_last``
-       even with no wait for the store, and 532 to 536 with the first event
-       starting 48 to 52 cycles after its lasts.
+       even with no wait for the store. When the first event ends its slot
+       with 128 single-stub bins in a layer 0 or 1 memory, it starts about
+       76 to 85 cycles after its lasts, and the second event's time reaches
+       566 cycles. With the worst single event of P2 (392 cycles) the bound
+       is about 392 + 1 + 307 - 127 = 573.
      - serious
      - Open. The pending store does not set this time, so no change to it
        can meet 396. The measurement of ``event_cycles`` for an event that
        closes early (from the cycle it could start, as FIGURE
        ``event_cycles_own`` counts) or the engine throughput needs a
        decision.
-     - ``workload`` (the two-event case seven times): FIGURE
-       ``event_cycles`` 536 against 396, ``event_cycles_own`` 389.
+     - ``workload`` (the two-event case seven times, and three pairs of a
+       late event with a layer 0 or 1 tail followed by an early one): FIGURE
+       ``event_cycles`` 566 against 396, ``event_cycles_own`` 389.
    * - P2
      - An event that ends its slot with 128 single-stub bins in one or more
        layer 0 and 1 memories starts 74 to 87 cycles after its ``stub_last``
@@ -198,6 +202,34 @@ are named as in ``design.json`` (``test=NAME``).
        events each: 47 runs with two to four such memories give 379 to 392
        cycles, 23 runs with one give 381 to 390. The workload's tail events
        give 389.
+   * - Q1
+     - Seed write queue overflow at a legal input. Event A ends its slot and
+       dispatches well into the next, event B's 128 seeds come at the end of
+       that slot and event C's 128 at the start of the slot after, so the two
+       bursts meet A's dispatch and then B's. The queue refused seeds when
+       full, and C lost up to 23 seeds with two engines and 16 with three
+       (``make engines3-sweep`` on the RTL before the guard, with B's burst
+       ending 0 to 40 cycles before the end of its slot). With the guard the
+       sweep processes every seed, the queue's count peaks at 79 and 119, and
+       dispatch waits for at most 53 and 18 cycles.
+     - serious
+     - Write-first guard. While the queue is one seed short of full, dispatch
+       grants no read and the queue's head is written, so the queue never
+       fills (Derwent-DTF specification, Budgets).
+     - ``seed_burst`` carries the three-event input. On the RTL before the
+       guard its third event processed 105 of 128 seeds (``SEED_DROP`` 23),
+       and 113 of 128 at three engines in ``make engines3``. The current RTL
+       processes all 128 at both engine counts.
+   * - Q2
+     - Hold on scan links from ``clk_csr`` registers into ``clk`` registers
+       was hidden in the flow. The hold multicycle on the SI pins had no
+       ``-end``, so it counted launch periods and moved the hold edge of such
+       a link 7 x 2,268 ps back. Sign-off of release 1.0 found hold misses
+       of up to 60.3 ps on 48 to 59 such links, in both modes.
+     - serious
+     - The flow sets ``-setup -end`` and ``-hold -end`` on the SI pins by
+       capture clock (``flow/scan_links.tcl``).
+     - Sign-off hold in both modes on the next layout (not run yet).
 
 The early start was checked against every case below, with a monitor that
 flags any engine read of a memory while the store still counts a word of that

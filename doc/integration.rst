@@ -429,10 +429,11 @@ Open items
   comparison with the RTL leaves 1,335 registers unproved. The IR drop
   meets its limit.
 - The views will change. Release 1.0 is route-9 without the post-route
-  ECO, whose routing has not run to its end. The ECO repairs slew, hold and
-  part of setup, so the next database will differ in its cells and wires,
-  and the next pass changes the pending store's read path and the func
-  SDC (a setup-only false path from ``scan_in``).
+  ECO. The next layout is of new RTL: the seed write queue writes first
+  while it is one seed short of full, so that no seed is lost at a legal
+  input, and the flow times hold on every scan link, so that links from
+  ``clk_csr`` registers into ``clk`` registers are repaired. That layout has
+  not been signed off.
 - Around the models the register port inputs miss hold by up to 8.5 ps at
   SS and 7.9 ps at FF, which flat timing does not show, since it removes the
   reconvergence pessimism of the divider's path (section Timing at the
@@ -445,7 +446,10 @@ Open items
   gates out; the end-of-life report releases it and times every register.
 - The LEF abstract's obstructions cover its pins. Pin access by the chip's
   router has not been tried.
-- The two-event case's second event takes up to 536 cycles from its lasts
-  to ``track_last``, because it waits behind the previous event, against the
-  396-cycle figure of the specification; from its own start it takes at most
-  389.
+- An event that closes early in its slot waits for the previous event, and
+  takes up to 566 cycles from its lasts to ``track_last`` (the bench's
+  workload run) against the 396-cycle figure of the specification, about
+  573 at worst. The previous event is then one that ends its slot with 128
+  single-stub bins in a layer 0 or 1 memory. From its own start an event
+  takes at most 389 cycles in the bench and 392 in directed runs, and no
+  event is lost.

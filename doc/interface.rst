@@ -92,25 +92,38 @@ to                            0x100 + 4w
 0x17C
 ======= ================ ==== ======================================== ============
 
-Unused bits of RW registers read as zero and ignore writes. The counters are
-16 bits, wrap at 2^16, count on ``clk`` and are cleared by ``rst_n`` only. A
-counter can rise by two in one cycle (two stubs of one beat dropped).
+Unused bits of every register read as zero, and those of RW registers ignore
+writes. The counters are 16 bits, wrap at 2^16, count on ``clk`` and are
+cleared by ``rst_n`` only. A counter can rise by more than one in a cycle
+(by two when both stubs of a beat are dropped, and ``EVENT_DROP`` by up to
+three). Each count is made within 8 ``clk`` cycles of the input
+that causes it, so a read accepted 8 or more ``clk`` cycles after the edge
+that samples that input returns it. The exact cycle is otherwise free. For
+``EVENTS`` and ``CANDIDATES`` the cause is ``track_last`` or ``track_valid``,
+and for a drop at pairing it is the cycle in which the two events reach the
+heads of their queues (Derwent-DTF specification, Events). A stub lost to a
+full pending store, which never happens at a legal input, is counted when its
+bin's word is placed, which can be later.
 
 Register port behaviour
 -----------------------
 
-- ``csr_awready`` and ``csr_wready`` rise together, for one cycle, once both
-  ``csr_awvalid`` and ``csr_wvalid`` are high and no write response is
-  waiting. ``csr_bvalid`` follows in the next cycle and holds until
-  ``csr_bready``.
-- ``csr_arready`` is high for one cycle once ``csr_arvalid`` is high and no
-  read response is waiting. ``csr_rvalid`` follows in the next cycle and holds
-  until ``csr_rready``.
+- ``csr_awready`` and ``csr_wready`` rise together for one ``clk_csr`` cycle
+  after the first ``clk_csr`` edge that sees both ``csr_awvalid`` and
+  ``csr_wvalid`` high with no write response waiting (or the waiting response
+  taken at that edge). A write that finds no response waiting is therefore
+  taken at the second edge that sees it. ``csr_bvalid`` follows in the next
+  cycle and holds until ``csr_bready``.
+- ``csr_arready`` is high for one ``clk_csr`` cycle after the first
+  ``clk_csr`` edge that sees ``csr_arvalid`` high with no read response
+  waiting (or the waiting response taken at that edge). A read that finds no
+  response waiting is therefore taken at the second edge that sees it.
+  ``csr_rvalid`` follows in the next cycle and holds until ``csr_rready``.
 - While a response is not valid, its data and response fields are zero.
 - A read and a write of one register accepted in the same cycle: the read
   returns the value before the write.
 - Every ready and valid output is low from the second ``clk`` cycle after
-  ``rst_csr_n`` is sampled low until the port takes a request after the reset.
+  ``rst_csr_n`` is sampled low until the port sees a request after the reset.
 
 Resets
 ------
@@ -148,9 +161,9 @@ R+1 to 0         ``clk_csr`` rises at every edge and the registers and the port
 A handshake can still complete at edge R, and the reset from edge R+1 discards
 what it took. At power-up the port's outputs are unknown until edge R+1. The
 core keeps running and takes the default parameters at its next event start.
-The port accepts a request in the first ``clk_csr`` cycle after the reset, so
-a master enabled by ``clk_csr_phase`` launches at edge 2 and the port samples
-it at edge 4.
+The port first samples its inputs at edge 2, the first ``clk_csr`` edge after
+the reset, so a master enabled by ``clk_csr_phase`` launches at edge 2, and
+the port samples the request at edge 4 and takes it at edge 6.
 
 Where requests meet
 -------------------
@@ -158,10 +171,14 @@ Where requests meet
 ================================== =========================================================
 case                               outcome
 ================================== =========================================================
-stream beat in the cycle ``rst_n`` ignored; after the reset the stream is ignored to its
-is low or in the cycle it ends     first ``*_last``
+stream beat or ``*_last`` near the ignored while ``rst_n`` is sampled low. From the first
+end of ``rst_n``                   ``clk`` edge that samples it high, the stream is ignored
+                                   up to and including its first ``*_last``, which may come
+                                   at that edge
 read and write of one register in  the read returns the old value
 one cycle
+read accepted after a write of one the read returns the new value (a write takes effect at
+register                           its handshake)
 two writes                         applied in the order accepted; one at a time
 map write against a lookup of the  free: the lookup sees the old or the new bit
 same bit
@@ -169,8 +186,9 @@ parameter write against an event   free: the event uses the old or the new value
 start                              seed of the event the same one
 engine read and binner write on    the read goes first; the write waits in the pending store
 one stub memory
-dispatch read and seed write on    the read goes first; the seed waits in the write queue
-the seed buffer
+dispatch read and seed write on    the read goes first and the seed waits in the write
+the seed buffer                    queue, except while the queue is one seed short of full,
+                                   when the write goes first and dispatch waits
 both stub lanes dropped in one     the counter rises by two
 cycle
 a new event in a buffer whose      the new event is ignored to its ``*_last`` and counted

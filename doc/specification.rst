@@ -64,14 +64,20 @@ beat or in a cycle of its own, so an empty event is one cycle with ``*_last``
 and no valid. ``*_event`` carries the event number whenever a beat or
 ``*_last`` is present, and is ignored otherwise.
 
-Each stream carries at most one event in any 396 cycles. Events closer than
-that are outside the specification: seeds beyond the write queue are then
-dropped and counted.
+Events come in a fixed grid of 396-cycle slots, one on each stream in each
+slot, and an event's beats and ``*_last`` may fall anywhere in its slot, so
+the lasts of consecutive events can be one cycle apart. A second event in one
+slot is outside the specification. The write queue never fills, so
+only the slice and event limits and the event rules (section Events) drop
+its seeds, but dispatch of the event being processed waits in every cycle in
+which the queue is one seed short of full (section Budgets).
 
 The event number is a per-block sequence number, modulo 16, that rises by one
 for each event sent to this block (each 396-cycle slot). It is not the
 trigger's own event number, which steps by 18 at a block. Both streams number
-the same event alike.
+the same event alike. A lost event still uses up its slot's number. A number
+that runs ahead of the slots is outside the specification (an event may then
+see stubs of a truncated one).
 
 Stub word (40 bits). Lane 0 is ``stub_data[39:0]`` and lane 1 is
 ``stub_data[79:40]``. ``stub_valid[0]`` and ``stub_valid[1]`` qualify the lanes
@@ -135,15 +141,18 @@ Events
 
 Each input stream is handled on its own by ``event_control``.
 
-1. After ``rst_n`` ends, the stream is ignored up to and including its first
-   ``*_last``. The tail of an event cut by the reset is therefore never
-   processed, and a source restarts with an empty event.
+1. The stream is ignored while ``rst_n`` is sampled low. From the first
+   ``clk`` edge that samples it high, the stream is ignored up to and including
+   its first ``*_last``, which may come at that edge. The tail of an event cut
+   by the reset is therefore never processed, and a source restarts with an
+   empty event.
 2. The first beat or ``*_last`` after that opens an event with the number it
    carries. Beats are taken into the event's buffer, ``event[0]``.
 3. ``*_last`` closes the event, which is then complete on that stream.
 4. A beat or lone ``*_last`` whose number differs from the open event's closes
    the open event as truncated. The truncated event is dropped and counted,
-   and the beat opens a new event.
+   and the beat or lone ``*_last`` opens a new event (a lone ``*_last`` opens
+   and closes an empty one).
 5. An event that opens in a buffer holding an older complete event that has not
    started drops that older event (counted). If the buffer's event is being
    processed, the new event is ignored up to and including its ``*_last`` and
@@ -175,7 +184,9 @@ is dropped (``SEED_DROP``) when its slice is ``NUM_ENGINES`` or more, when its
 slice already holds 64 seeds, or when the event already holds 128. A stub is
 dropped (``STUB_OVERFLOW``) when its bin already holds four stubs, when its
 slice is ``NUM_ENGINES`` or more, or when the pending store is full, which
-never happens at a legal input. Nothing else is dropped at a legal input.
+never happens at a legal input. Seeds and stubs are counted as dropped when
+they arrive (a stub lost to a full store when its bin's word is placed), also
+in an event that is later dropped. Nothing else is dropped at a legal input.
 
 Memories
 --------
@@ -204,7 +215,8 @@ displaced.
 
 Seed buffer address: ``{buffer, arrival number}``. Seeds are written in arrival
 order, and the slice of each stored seed is kept in flops. Dispatch reads have
-priority at the port, and the write queue holds the seeds that wait.
+priority at the port, except while the write queue is one seed short of full
+(section Budgets), and the queue holds the seeds that wait.
 
 Each entry of the write queue loads through its own clock gate. The limit
 checks that accept a seed take most of a cycle, so the accepted seed's entry
@@ -398,7 +410,7 @@ drained, about 76 cycles after its ``stub_last``.
 
 The worst cases, with 64 seeds in each slice and both streams at full rate,
 back to back, are below. The workload rows are the bench run
-(``test=workload``, 30 slots, which holds the pending store's two-event case
+(``test=workload``, which holds the pending store's two-event case
 seven times). The others are directed runs outside the bench, built from the
 same event functions, each of eight or nine events that end their slots with
 the named tail (12 runs for layer 3, 7 for layer 2, 7 for layers 0 and 1).
@@ -435,12 +447,16 @@ run if an engine reads a memory whose buffer still holds an unwritten word of
 that layer.
 
 The second event of the two-event case closes early in its slot (``seed_last``
-127 cycles in) and waits for the previous event, which ends its own slot and
-runs 305 cycles from its start. In the workload run it started one cycle after
-that event's ``track_last`` and sent its own ``track_last`` 532 to 536 cycles
-after its ``seed_last``. This is set by the two events' engine time, not by
-the pending store, and misses the 396-cycle figure as it is measured now. It
-is listed as open.
+127 cycles in) and waits for the previous event, which ends its own slot. It
+starts one cycle after that event's ``track_last``, so its time is the
+previous event's time from its lasts, plus one cycle and its own 305 to 307,
+less the 127 by which it closed early. The previous event is slowest when it
+ends its slot with 128 single-stub bins in a layer 0 or 1 memory. The
+workload run holds three such pairs (tails in layer 0 and layer 1 slice 1),
+and the worst of them, behind two tail events, gives FIGURE ``event_cycles``
+566. With the worst single event found (392 cycles) the bound is about
+392 + 1 + 307 - 127 = 573. This is set by the two events' engine time, not by
+the pending store, and misses the 396-cycle figure. It is listed as open.
 
 Pending store. A memory takes one word a cycle, less the engine's reads of it.
 Two stubs a cycle in single-stub bins close two words a cycle for the memory
@@ -486,16 +502,61 @@ and sent ``track_last`` 466 cycles after it. The store counts the words of
 each buffer that are not yet written (layers 0 and 1 together, layers 2 and 3
 by slice), and these counts decide the start.
 
-Seed write queue. Dispatch reads have priority at the seed buffer, so seeds of
-the next event that arrive while dispatch reads wait in the write queue. While
-a burst of 128 seeds arrives (128 cycles), one engine can take at most its 4
-credits plus the slot starts that fall in the burst: 14 at its start, 14 more
-when those slots come back 56 cycles later, and 8 of the third round, 36 in
-all. That gives 40 reads per engine, so the queue holds 40 x ``NUM_ENGINES``
-seeds (80 with two engines). The bench's full-rate runs reached 67, and a
-directed run with a 128-seed burst starting in the same cycle as a 128-seed
-event reached 74. The stage ahead of the entries adds no cycle to a seed's
-wait, so these counts hold with it.
+Seed write queue. Seeds are accepted at most one a cycle, subject only to the
+slice and event limits, and wait in the write queue for the seed buffer's
+port. The port does one access a cycle, and a dispatch read goes first. The
+queue holds 40 x ``NUM_ENGINES`` entries (80 with two engines, 120 with
+three). While its count is one short of that (79 or 119), the queue raises
+``write_first``, a register loaded from the next count, and dispatch grants no
+read. The queue's head is then written (or a dead head discarded) in that
+cycle, so the count cannot rise. The queue therefore never fills, at any
+input, and no seed is lost in it. The price is that dispatch waits in those
+cycles. The stage ahead of the entries adds no cycle to a seed's wait, so the
+counts below hold with it.
+
+While a seed arrives in every cycle, the count rises by one with each dispatch
+read and holds otherwise. Between bursts it falls by one in every cycle
+without a read. Dispatch holds the port, per engine, for at most its 4
+credits and 14 slot starts in every 56 cycles, and most at the start of an
+event. The count therefore rises furthest when a burst meets the start of an
+event's dispatch while seeds of that event still wait. Within the slots this
+takes three events of 128 seeds. Event A ends its slot with 128 single-stub
+bins in a layer 1 memory, so it starts about 80 cycles into the next slot,
+and with two full slices it dispatches for about 250 cycles. Event B's seeds
+come at the end of that next slot, while A still dispatches, and event C's
+at the start of the slot after, so the two bursts are back to back. B starts
+on A's ``track_last``, a few cycles before C's first seed.
+
+=============================================== ============ =============
+count in C's burst                              two engines  three engines
+=============================================== ============ =============
+B's seeds still queued when C begins            20 to 30     20 to 30
+B's reads in C's 128 cycles                     about 75     about 105
+count that C's burst would reach with no limit  about 100    about 130
+limit of the count                              79           119
+cycle of C's burst that reaches the limit       70 to 80     90 to 115
+cycles that dispatch waits                      50 to 60     15 to 35
+=============================================== ============ =============
+
+B's seeds still queued are A's last reads in B's burst (A's last round of 8
+slot starts an engine and part of the round before, with reads up to 4
+ahead of them), less the free cycles between the bursts. In C's burst each of
+B's engines takes its 4 credits and 14 slot starts at once, 14 more when
+those slots come back 56 cycles later, and the first few of a third round.
+The first round is 36 reads with two engines and 54 with three, at one a
+cycle, so with three engines the limit is reached late in the second round or
+early in the third. From then on every seed that arrives is written in its
+own cycle, and dispatch waits until C's burst ends. Slot starts of B that
+fall in that time, beyond the seeds already in the engines' FIFOs, are put
+off by a lap of 14 cycles or more, so B takes longer.
+
+The sweep of ``make engines3-sweep`` moves B's burst to end 0 to 40 cycles
+before its slot does, at both engine counts. Every seed of the three events
+was processed, the count peaked at 79 and 119, and dispatch waited for at
+most 53 cycles with two engines and 18 with three. C sent ``track_last`` at
+most 495 cycles after its lasts with two engines (it waits for B, as in the
+two-event case below) and 385 with three, both within FIGURE
+``event_cycles``.
 
 Port timing. The stub inputs have 737 ps of the 1134 ps period outside the
 block, which leaves about 360 ps after uncertainty and derates for the wire
