@@ -51,20 +51,36 @@ proc dtf_csr_hold_exception_off {} {
 # multiplier counts launch periods by default, which on a link from a
 # clk_csr register into a clk register moved the hold edge 7 x 2,268 ps back,
 # so that no such link could miss hold in the flow.
+# With scan_en free, clk reaches the clk_csr registers through the divider's
+# gate as well, so all_registers -clock clk also lists them. They are taken
+# out of the clk set, so that each SI pin gets one pair.
 proc dtf_shift_multicycle {} {
     set all_si [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "name == SI"]
     if {[llength $all_si] == 0} {
         utl::error FLW 958 "No scan flop SI pin found for the shift multicycle"
     }
+
+    set csr_cells [all_registers -clock clk_csr -cells]
+    set csr_names [dict create]
+    foreach cell $csr_cells {
+        dict set csr_names [get_full_name $cell] 1
+    }
+    set clk_cells {}
+    foreach cell [all_registers -clock clk -cells] {
+        if {![dict exists $csr_names [get_full_name $cell]]} {
+            lappend clk_cells $cell
+        }
+    }
+
     set total 0
-    foreach {clock cycles} {clk 8 clk_csr 4} {
-        set si_pins [get_pins -of_objects [all_registers -clock $clock -cells] -filter "name == SI"]
+    foreach {clock cells cycles} [list clk $clk_cells 8 clk_csr $csr_cells 4] {
+        set si_pins [get_pins -of_objects $cells -filter "name == SI"]
         if {[llength $si_pins] == 0} {
             utl::error FLW 963 "No SI pin of a $clock register found"
         }
         set_multicycle_path -setup -end $cycles -to $si_pins
         set_multicycle_path -hold -end [expr {$cycles - 1}] -to $si_pins
-        utl::info FLW 959 "Shift multicycle on [llength $si_pins] SI pins of $clock registers: setup $cycles, hold [expr {$cycles - 1}] cycles of $clock"
+        utl::info FLW 959 "Shift multicycle on [llength $si_pins] SI pins of $clock registers: setup $cycles, hold [expr {$cycles - 1}] cycles of the capture clock"
         incr total [llength $si_pins]
     }
     if {$total != [llength $all_si]} {
