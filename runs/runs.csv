@@ -50,3 +50,4 @@ place-10,9971e30,detailed placement (branch next-pass),-2.4,-2,,,,,245059,"pendi
 release-1,9296488,make signoff and make handoff from a fresh clone (release 1.0),-136.2,-56306,-60.3,0,0,38437.5,267947,"route-9 without the post-route ECO; SIGNOFF FAIL only on the stale dtf:ir row (IR 1.06 % and 1.50 %, met), open: rtl, slack, clocks, electrical, goals; project checks: scan flush (80 chains) and four-state pass, clock slew 147.0 ps, 29 port registers beyond 30 ps, trunk 77.5 %, Vt mix 21.3 % SLVT; make handoff wrote and read back every view, failed its 5 ps model tolerance at the track outputs; 2 h 55 min"
 place-11,a8cfaf1,detailed placement (branch next-pass),0.8,0,,,,,243746,"registered one-hot rotate select (bank_select) in each store page; 1,609 failing endpoints before repair; store read path at the memory registers: row_select worst start at 1072.0 ps (place-9 1073.2), port_page 1012.4, slots 1034.8, read_slot off the path; 47 min at 4 threads"
 eco-route-4,d3d3d60,routing of the post-route ECO on route-9 (stopped),,,,4190,,,,"placed database repaired and read back; global route 30 min, same 4,190 over; first detailed pass 0 violations at 10 % (35 GB), one DRT-1231 access fault, then past 47 GB on its own and stopped by the memory guard at 01:54"
+place-12,292dc3d,synthesis to detailed placement (p9),-26.2,-50,,,,,,"p9: write-first seed queue and scan-link hold pair; make route NUM_CORES=10 from empty build: synthesis 194,577 cells (9 min), 12,780 slew misses and 45,513 buffers at resize (232,559 instances), 290 failing endpoints before setup repair (-606.5 ps at u_engine[0].u_kalman/stubs_5), -26.2 ps and 4 endpoints after it; placement 59 min; first tree start stopped on FLW-0964 in a trial of the scan-link procedures, fixed in c313cc2"
