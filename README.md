@@ -14,6 +14,13 @@ comparison with the RTL and the event-time goal, and the project's own
 checks miss on clock slew, port register skew, trunk layers and end-of-life
 setup. Every miss is listed below and in `signoff/pending`.
 
+`main` has moved on from the release by two mends, each a change of what is
+laid out: the seed write queue writes first while it is one seed short of
+full, so that no seed is lost at a legal input (commit 12141a3), and the
+flow times hold on every scan link, so that links from `clk_csr` registers
+into `clk` registers are repaired (commit 292dc3d). Their layout pass, p9,
+has not reached sign-off (section Next layout).
+
 ![dtf as routed in route-9 (runs/route-9.rst), drawn by make picture](runs/route-9.png)
 
 The picture shows the cells by unit (engines 0 and 1 red and salmon, stub
@@ -45,7 +52,7 @@ and the project's checks. Other runs are named where a row needs them
 | IR drop | at most 2 % a rail | 1.06 % VDD, 1.50 % VSS (worst at the seed buffer's SRAM), met | release-1 |
 | DRC, LVS, antenna | clean | DRC (200 of 999 windows) and LVS pass; sign-off has no antenna rules for the kit, and the flow's antenna check found none | release-1; route-9 |
 | RTL comparison | every register shown equal | 1,335 of 36,951 registers and 5 SRAM inputs not shown equal, not met; equiv and gatesim pass | release-1 |
-| event time, full load | at most 396 cycles | 536 (the two-event case's second event, which waits behind the previous event), not met; 389 from the event's own start | release-1 (bench) |
+| event time, full load | at most 396 cycles | 566 (an event that closes 127 cycles into its slot, behind an event that ends its slot with 128 single-stub bins in a layer 1 memory), not met, about 573 at worst; 389 from the event's own start | `make bench` at commit 224ab77 (release-1's bench read 536 without these cases) |
 | cells | about 190,000; ceiling 380,000 | 194,186 at synthesis; 175,004 counted by sign-off's size check, met | release-1 |
 | die area | 95,400 to 95,410 um2 | 95,406.9 um2 (die 365.04 x 261.36 um), met | release-1 |
 | utilization | 53 % planned | 49.2 % of the core left for cells (38,662 of 78,543 um2), 53.8 % with the SRAMs over the core | release-1 (`make measure-utilization`) |
@@ -74,6 +81,17 @@ exceptions, constrained, sdc and routing, and the IR drop (1.06 % and
 chains, the four-state run of the final netlist, the Vt mix and the
 die-area goal pass as well.
 
+On `main` the bench also carries the write queue's three-event case in
+`seed_burst`, which the RTL before commit 12141a3 fails (105 of 128 seeds of
+the third event), and `make engines3` runs every case at `NUM_ENGINES` = 3
+(the old RTL fails there with 113 of 128). The mutation check draws no
+mutant in the write-first guard. With `write_first` tied low in a copy of
+the RTL, only `seed_burst` failed; `workload` and `overlap` passed.
+The function checks of `make ci-function`, run in a clone of commit bbf1ab6
+(where the lock has no `../shared` to compare and reads not applicable),
+give bench 15 of 15, lines 99.85 %, branches 98.76 %, mutants 30 of 30 and
+20 of 20 in control logic.
+
 Open, each with its runs:
 
 - **Setup** (-136.2 ps at SS, 1,104 endpoints). 1,071 endpoints are the
@@ -82,14 +100,16 @@ Open, each with its runs:
   hold cells. The global route read about 100 ps better than the routed
   extraction (grt-5, route-9), so the route stage's repair stopped short.
   The post-route ECO took it to -80.4 ps on its own extraction (eco-p8o),
-  but its routing has not finished (eco-route-3, below). The next pass
-  (branch `next-pass`) aligns each page's word on the page side with a
-  registered rotate select (place-10) and cuts setup from `scan_in` in
-  func mode, proved by `make scan-proof`.
+  but its routing has not finished (eco-route-3, below). Page-side
+  alignment with a registered rotate select (place-10, place-11) and a
+  setup cut from `scan_in` in func mode were tried on a branch that is not
+  in this repository, so p9 has neither.
 - **Hold** (-60.3 ps at SS, 48 to 59 endpoints, both modes). Scan links from
-  `clk_csr` registers into `clk` registers' scan inputs. With the flow SDC
-  the ECO stage read -20.0 ps of hold on route-9's extraction (eco-p8o);
-  why it saw less than sign-off has not been traced.
+  `clk_csr` registers into `clk` registers' scan inputs. The flow's hold
+  multicycle on the SI pins counted launch periods, so every such link read
+  about 7.9 ns of hold slack in the flow and was never repaired. The flow now
+  sets both multipliers on the capture clock (`flow/scan_links.tcl`, commit
+  292dc3d); sign-off hold on a layout made with it has not been run.
 - **Slew** (2,447 pins over 70 ps at SS). Repaired at placement, after the
   tree and on global-route parasitics (10,522 on route-7); the rest is the
   post-route ECO's.
@@ -102,8 +122,14 @@ Open, each with its runs:
   project's checks, with figures in the table above.
 - **RTL comparison**: 1,335 registers not shown equal, where p8d's placed
   netlist passed (rtl-p8d); the cause is not traced.
-- **Event time** (536 against 396 cycles): the two-event case waits behind
-  the previous event; from its own start it takes 389 (design review P1).
+- **Event time** (566 against 396 cycles, about 573 at worst). An event
+  that closes early in its slot starts one cycle after the previous event's
+  `track_last`, so its time is the previous event's time from its lasts
+  plus its own 305 to 307 cycles, less the 127 by which it closed early.
+  The previous event is slowest when it ends its slot with 128 single-stub
+  bins in a layer 0 or 1 memory (about 76 to 85 cycles before it starts).
+  From its own start an event takes at most 389 cycles, and no event is
+  lost (design review P1).
 - **Hand-off models**. `make handoff` writes and reads back every view, but
   fails its own 5 ps tolerance: around the Liberty models the track outputs
   read up to 10.3 ps more setup slack than flat timing, and the register
@@ -115,7 +141,26 @@ Open, each with its runs:
   the write. Both are fixed in the flow (eco-route-3). The fourth attempt
   read its database back and started its first pass with no violation, but
   grew past the machine's 47 GB and was stopped (eco-route-4). The ECO stays
-  switched off (`DTF_ECO_STAGE = 0`) until its routing has run to its end.
+  switched off (`DTF_ECO_STAGE = 0`), so `make eco` and `make eco-route`
+  copy the routed database and CI never runs them. Its scripts
+  (`flow/eco*.tcl`) stay in the tree. They last ran at commit d3d3d60 on
+  route-9 (eco-route-4), and use the scan-link procedures of
+  `flow/scan_links.tcl` since commit 292dc3d.
+
+## Next layout
+
+p9 lays out commit 12141a3's RTL with the flow of commit c313cc2. It is
+not signed off, and `signoff/pending` and the table above still give
+release-1's figures. Its stages so far:
+
+| stage | result | run |
+| --- | --- | --- |
+| synthesis | 194,577 cells (release-1's RTL 194,186) | place-12 |
+| placement | -26.2 ps after repair, 4 endpoints, worst the engines' SRAM read data into `stubs_5` (place-9 +2.7 ps) | place-12 |
+
+The scan-link procedures were tried on p9's placement first. Their count
+check stopped the first version, which put the `clk_csr` registers in both
+sets (`runs/place-12.rst`).
 
 ## Release
 
@@ -146,16 +191,10 @@ report or a failing test, together, so that one synthesis follows:
 | 68a3835 | the pending store drains the older event's pages first, and an event starts once its layers 0 and 1 are written | the two-event case took 466 cycles and lost events with the bench's back-to-back full-rate workload |
 | 5ef95ce | the pending store's memory output registers load on an enable instead of behind a clock gate | after the tree in p8a, those gates' enables missed by 50 ps |
 | 237408a | the pending store keeps its decoded state in registers and chooses pages in parallel form, with no change of cycle | p8c placed at +0.0 ps with the page choice and drain moves as its worst paths, and they stood at -47.5 ps after the tree |
+| 12141a3 | the seed write queue raises `write_first` while its count is one short of its depth, and dispatch then waits, so the queue never fills; the depth is 40 per engine with no cap | two 128-seed bursts meeting a previous event's dispatch lost up to 23 seeds of an event with two engines and 16 with three (`make engines3-sweep` on the RTL before) |
 
-The branch `next-pass` holds the next changes, not yet in `main`: the pending
-store's pages align their own head words (commits 1461feb and a8cfaf1, proved
-cycle-equivalent, place-10) and the func SDC's setup-only false path from
-`scan_in` with `make scan-proof` (commit 8d342dc). On the branch the mutation
-check passes with 28 of 30 caught. One survivor changes the page choice's
-fourth fill rank, which no output that the specification defines shows
-(place-10). The other inverts a bit of page 16's head rotation; whether the
-bench ever drains page 16 has not been studied. Both wait for a better test
-before the branch is merged.
+Release 1.0 (route-9) is of commit 237408a's RTL. Commit 12141a3 is the
+RTL of the next layout, p9.
 
 The outline for the lock follows from 53 % of the estimated placed area (the
 derivation is in `flow/README.md`, section Floorplan): die 365.04 x 261.36 um,
@@ -183,6 +222,8 @@ and Icarus Verilog.
 | `make check-place`, `make check-floorplan` | the project's own checks on the placed database |
 | `make early` | `signoff run --early` on the placed database |
 | `make fourstate` | the four-state reset simulation in Icarus |
+| `make engines3` | every bench case at `NUM_ENGINES` = 3, in Verilator outside sign-off |
+| `make engines3-sweep` | the write queue's three-event case with the second burst 0 to 40 cycles before its slot end, at two and three engines, into `scripts/engines3/sweep.txt` (`SWEEP_OLD_RTL=` an older RTL folder for its seeds-lost columns) |
 | `make eol-report` | end-of-life setup at SS with OCV and aging, every mode, by clock and path group, into `build/reports/eol_timing.rpt` (`FINAL_DB=`, `FINAL_SPEF=`) |
 | `make clock-report` | clock wire by layer, trunk and leaf nets apart, into `build/reports/clock_routing.rpt` (`FINAL_DB=`) |
 | `make handoff` | GDS, netlist, LEF abstract, Liberty and SPEF at SS and FF, SDC and pin order in `build/handoff`, each read back (`FINAL_DB=`, `FINAL_NETLIST=`, `FINAL_GDS=`) |
