@@ -158,8 +158,11 @@ release-1's figures. Its stages so far:
 | synthesis | 194,577 cells (release-1's RTL 194,186) | place-12 |
 | placement | -26.2 ps after repair, 4 endpoints, worst the engines' SRAM read data into `stubs_5` (place-9 +2.7 ps) | place-12 |
 | clock tree | setup -51.6 ps after repair, 56 endpoints (cts-12 -26.8 ps, 14); flow hold +5.0 ps; with the sign-off SDC one corner a session on placement parasitics, hold +6.8 ps at FF and +11.3 ps at SS in func, +7.6 and +21.3 ps in shift, the links from `clk_csr` into `clk` registers +165.2 ps and +345.7 ps | cts-13 |
+| global route | no overflow; setup -58.9 ps after repair, 98 endpoints (grt-5 -32.5 ps); flow hold +5.0 ps; 171 slew misses; scan-link hold as after the tree. The session crashed on exit after writing its database, so detailed routing has not started | grt-6 |
 
-The scan-link procedures were tried on p9's placement first. Their count
+Detailed routing starts from the kept global route with `make route-detail`.
+It takes about four hours at 12 threads (route-9), and then the final stage
+and `make signoff`. The scan-link procedures were tried on p9's placement first. Their count
 check stopped the first version, which put the `clk_csr` registers in both
 sets (`runs/place-12.rst`).
 
