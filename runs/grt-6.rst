@@ -66,3 +66,21 @@ TT was not probed, the parasitics are the placement estimate and not
 sign-off's extraction, and no detailed route exists yet, so sign-off hold
 on this layout is still to be shown. The layout picture is
 ``runs/grt-6.png`` (``make picture`` on ``5_1_grt.odb``).
+
+Detailed route, first pass (route-10, stopped)
+----------------------------------------------
+
+``make route-detail NUM_CORES=12`` started from this global route at 19:25,
+with jemalloc preloaded. Its first pass read:
+
+.. code-block:: text
+
+   Completing 20% with 16345 violations.
+   Completing 50% with 42430 violations.
+   Completing 80% with 72108 violations.
+   Completing 90% with 72108 violations.
+
+At 90 % of that pass, 44 minutes in, the machine's 47 GB were in use with
+6.3 GB of swap, and the run was stopped at 20:10 for the session's stop.
+route-9's first pass ended at 116,357 violations. Whether the pass fits in
+memory at 12 threads is open; the next attempt should run at fewer threads.

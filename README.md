@@ -161,8 +161,10 @@ release-1's figures. Its stages so far:
 | global route | no overflow; setup -58.9 ps after repair, 98 endpoints (grt-5 -32.5 ps); flow hold +5.0 ps; 171 slew misses; scan-link hold as after the tree. The session crashed on exit after writing its database, so detailed routing has not started | grt-6 |
 
 Detailed routing starts from the kept global route with `make route-detail`.
-It takes about four hours at 12 threads (route-9), and then the final stage
-and `make signoff`. The scan-link procedures were tried on p9's placement first. Their count
+It took about four hours at 12 threads for route-9. Here its first pass was
+stopped at 90 % with 72,108 violations, using the machine's 47 GB and 6.3 GB
+of swap (route-10, recorded in `runs/grt-6.rst`). The final stage and
+`make signoff` follow it. The scan-link procedures were tried on p9's placement first. Their count
 check stopped the first version, which put the `clk_csr` registers in both
 sets (`runs/place-12.rst`).
 
