@@ -28,7 +28,7 @@ RESULTS = $(FLOW_WORK)/results/asap7/dtf/base
 LOGS = $(FLOW_WORK)/logs/asap7/dtf/base
 REPORTS = $(FLOW_WORK)/reports/asap7/dtf/base
 
-.PHONY: synth floorplan place cts route route-resume route-detail eco eco-route final picture ci-place check-place check-floorplan report-place clean-flow
+.PHONY: synth floorplan place cts route route-resume route-detail route-detail-resume eco eco-route final picture ci-place check-place check-floorplan report-place clean-flow
 
 # Each stage is asked for after the one before it, and is redone only when
 # the content of its inputs changed (scripts/stage_stamp.py), hooks included.
@@ -82,6 +82,24 @@ route-resume:
 route-detail:
 	test -f $(RESULTS)/5_1_grt.odb -a -f $(RESULTS)/5_1_grt.sdc
 	touch $(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt.sdc
+	$(ROUTE_ENV) $(ORFS) route
+	$(STAMP) save route
+
+# Detailed routing again from the newest pass snapshot that
+# flow/detail_route_pre.tcl had the router write, for a session that stopped
+# in detailed routing (flow/route_detail_resume.tcl); DRT_SNAPSHOT names
+# another one, relative to the results folder. Like route-detail it trusts
+# the snapshot to come from the current global route.
+DRT_SNAPSHOT ?= $(patsubst $(RESULTS)/%,%,$(firstword $(shell ls -t $(RESULTS)/drt_snapshots/*/drt_iter*.odb 2>/dev/null)))
+
+route-detail-resume:
+	test -n "$(DRT_SNAPSHOT)" -a -f "$(RESULTS)/$(DRT_SNAPSHOT)"
+	test -f $(RESULTS)/5_1_grt.odb -a -f $(RESULTS)/5_1_grt.sdc
+	touch $(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt.sdc
+	rm -f $(RESULTS)/5_2_route.odb $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc
+	DTF_DRT_SNAPSHOT=$(DRT_SNAPSHOT) $(ROUTE_ENV) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_detail_resume.tcl \
+		RUN_LOG_NAME_STEM=5_2_route_resume DTF_DRT_SNAPSHOT=$(DRT_SNAPSHOT)
+	test -f $(RESULTS)/5_2_route.odb
 	$(ROUTE_ENV) $(ORFS) route
 	$(STAMP) save route
 

@@ -156,6 +156,9 @@ export DTF_RESTITCH_WEIGHT = 1
 # tree without moving WNS
 export SKIP_LAST_GASP = 1
 export PRE_GLOBAL_ROUTE_TCL = $(DTF_FLOW)/route_pre.tcl
+# The detailed router writes its database after each pass, for
+# make route-detail-resume (flow/detail_route_pre.tcl)
+export PRE_DETAIL_ROUTE_TCL = $(DTF_FLOW)/detail_route_pre.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 # Clock nets above the leaf buffers go on M6 and M7

@@ -52,7 +52,8 @@ STAGES = {
     },
     "route": {
         "inputs": ["$results/4_cts.odb", "$results/4_cts.sdc", "flow/route_pre.tcl", "flow/route_post.tcl",
-                   "flow/route_resume.tcl", "flow/port_padding.tcl", "flow/scan_links.tcl"],
+                   "flow/route_resume.tcl", "flow/detail_route_pre.tcl", "flow/route_detail_resume.tcl",
+                   "flow/port_padding.tcl", "flow/scan_links.tcl"],
         "settings": ["*ROUTING_LAYER*", "*GLOBAL_ROUTE*", "*DETAIL*ROUTE*", "HOLD_SLACK_MARGIN", "TNS_END_PERCENT",
                      "SKIP_LAST_GASP", "SKIP_INCREMENTAL_REPAIR", "DTF_GRT_*", "DTF_PLACE_SLEW_MARGIN", "DTF_HOLD_BUFFER", "DTF_PORT_PAD"],
         "results": ["5_*"],

@@ -14,6 +14,7 @@ beside it are our own hooks into the stock stages. Constraints live in
 | `make route` | global route with repair, antennas, detailed route |
 | `make route-resume` | the route stage again from its saved unrepaired global route, then detailed route |
 | `make route-detail` | detailed route alone, from the stage's kept global route |
+| `make route-detail-resume` | detailed route again from its newest pass snapshot, then the rest of the route stage |
 | `make eco` | post-route repair of slew, setup and hold, and legalization |
 | `make eco-route` | routing of the nets that the ECO changed |
 | `make final` | final database, netlist, SPEF and GDS |
@@ -51,6 +52,8 @@ each other by their paths from the root, as sign-off does.
 | `cts_post.tcl` | `POST_CTS_TCL` | 4_1 clock tree |
 | `route_pre.tcl` | `PRE_GLOBAL_ROUTE_TCL` | 5_1 global route |
 | `route_post.tcl`, `port_padding.tcl` | `POST_GLOBAL_ROUTE_TCL` | 5_1 global route |
+| `detail_route_pre.tcl` | `PRE_DETAIL_ROUTE_TCL` | 5_2 detailed route |
+| `route_detail_resume.tcl` | run by `make route-detail-resume` | 5_2 detailed route |
 | `eco_extract.tcl`, `eco.tcl`, `eco_session.tcl` | run by `make eco` | between 5 route and 6 final |
 | `eco_route.tcl`, `eco_session.tcl` | run by `make eco-route` | between 5 route and 6 final |
 | `final_report_pre.tcl` | `PRE_FINAL_REPORT_TCL` | 6 final report |
@@ -380,6 +383,19 @@ the C library's allocator the first attempt was killed at 49 GB on this
 47 GB machine, and the run that finished used a swap file besides
 (`runs/route-7.rst`). Sign-off found 10,522 pins over the 70 ps slew limit
 at SS on route-7 (`runs/signoff-1.rst`), so a post-route ECO follows.
+
+Detailed routing of p9 takes longer than a working session. Route-11 ran
+5 h 15 min and was stopped in pass 23 with 130 violations. From pass 11 on,
+each pass took 8 to 18 minutes on one thread, because every violation left
+lay in one 40 by 40 um window over the seed write queue
+(`u_seed_buffer/u_write_queue`), whose cells fill 92 % of it
+(`runs/route-12.rst`). `detail_route_pre.tcl` therefore has the router write
+its database after each pass that leaves violations, into a folder of its
+own under `drt_snapshots` in the results, and `make route-detail-resume`
+goes on from the newest snapshot (`route_detail_resume.tcl`). The router
+then sees routed nets and repairs incrementally, and its pass numbers start
+again from 0. Each snapshot is a full database (438 MB in route-12), so old
+folders should be removed once the route stage has finished.
 
 ## Post-route ECO
 
