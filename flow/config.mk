@@ -99,6 +99,9 @@ export PRE_CTS_TCL = $(DTF_FLOW)/cts_pre.tcl
 # Sites of padding a side for the store's drain port cells in every
 # legalization from the tree stage on (flow/port_padding.tcl)
 export DTF_PORT_PAD = 1
+# Sites of padding a side for every cell of the seed write queue, in the same
+# legalizations (flow/port_padding.tcl)
+export DTF_QUEUE_PAD = 1
 export POST_CTS_TCL = $(DTF_FLOW)/cts_post.tcl
 export DTF_FLOW_SDC = $(DTF_ROOT)/constraints/dtf_flow.sdc
 export SKIP_CTS_REPAIR_TIMING = 1

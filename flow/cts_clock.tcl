@@ -435,7 +435,7 @@ proc dtf_hang_sram {sram_buffer iterm root target} {
         }
     }
     if {$best eq ""} {
-        utl::error FLW 923 "No tree net of $root within [ord::dbu_to_microns [expr {3 * $sram_reach}]] um of [[$iterm getInst] getName]"
+        utl::error FLW 977 "No tree net of $root within [ord::dbu_to_microns [expr {3 * $sram_reach}]] um of [[$iterm getInst] getName]"
     }
     set macro_box [[$iterm getInst] getBBox]
     set bx $px

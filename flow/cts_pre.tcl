@@ -29,9 +29,9 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 if {[llength $dtf_sram_clocks] == 0} {
-    utl::error FLW 921 "No SRAM clock pin found"
+    utl::error FLW 975 "No SRAM clock pin found"
 }
-utl::info FLW 922 "Took [llength $dtf_sram_clocks] SRAM clock pins off their nets"
+utl::info FLW 976 "Took [llength $dtf_sram_clocks] SRAM clock pins off their nets"
 
 # The clock divider's gate comes off the clock too, so that the tree builder
 # does not hang it on the tree like the other gates: that started the clk_csr

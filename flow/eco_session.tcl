@@ -25,17 +25,19 @@ set_placement_padding -global \
     -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
     -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 source $::env(DTF_FLOW_DIR)/port_padding.tcl
-# The port cells' padding guides the ECO's legalization and is no rule of
+# The port and queue cells' padding guides the ECO's legalization and is no rule of
 # the layout: it comes off before the placement is checked and fillers go in
 proc dtf_port_padding_clear {} {
     set cleared 0
     foreach inst [$::block getInsts] {
-        if {[string match {u_stub_binner/u_store/g_port*} [$inst getName]]} {
+        set name [$inst getName]
+        if {[string match {u_stub_binner/u_store/g_port*} $name]
+            || [string match {u_seed_buffer/u_write_queue/*} $name]} {
             dpl::set_padding_inst $inst 0 0
             incr cleared
         }
     }
-    utl::info FLW 978 "Padding taken off $cleared cells of the store's drain ports"
+    utl::info FLW 978 "Padding taken off $cleared cells of the store's drain ports and the seed write queue"
 }
 
 # The extraction corner is defined just before each extraction and never at

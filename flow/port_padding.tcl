@@ -1,4 +1,5 @@
-# Padding of the store's drain port cells (sourced before each legalization)
+# Padding of the store's drain port cells and the seed write queue (sourced
+# before each legalization)
 #
 # The drain port muxes have the block's highest pin density, and the tree's
 # buffers and the scan hold cells were legalized in among them: one 10 x 13
@@ -21,3 +22,25 @@ foreach inst [[ord::get_db_block] getInsts] {
     incr padded
 }
 utl::info FLW 974 "Padded $padded cells of the store's drain ports by $::env(DTF_PORT_PAD) sites a side"
+
+# The seed write queue gets the same treatment: after the tree stage its
+# 40 um window held 92 % cells (the queue, its scan-link hold cells, split
+# buffers and wire buffers), and the detailed router's last passes stayed
+# there on one thread. Every cell of the queue, flops included, is padded by
+# DTF_QUEUE_PAD sites a side, so that the cells added from the tree stage on
+# are legalized around it.
+set padded 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match {u_seed_buffer/u_write_queue/*} [$inst getName]]} {
+        continue
+    }
+    if {[$inst isFixed]} {
+        continue
+    }
+    dpl::set_padding_inst $inst $::env(DTF_QUEUE_PAD) $::env(DTF_QUEUE_PAD)
+    incr padded
+}
+if {$padded == 0} {
+    utl::error FLW 980 "No cell of the seed write queue found to pad"
+}
+utl::info FLW 979 "Padded $padded cells of the seed write queue by $::env(DTF_QUEUE_PAD) sites a side"

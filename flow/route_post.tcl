@@ -127,7 +127,7 @@ if {$round == $::env(DTF_GRT_PORT_HOLD_ROUNDS)} {
     utl::warn FLW 939 "Port hold: $round rounds ran out with paths left under the margin"
 }
 dtf_csr_hold_exception
-utl::info FLW 938 "Port hold buffers: $port_buffers"
+utl::info FLW 967 "Port hold buffers: $port_buffers"
 
 detailed_placement
 global_route -end_incremental \

@@ -27,7 +27,7 @@ for {set round 0} {$round < 3} {incr round} {
             lappend links [list $inst $slack]
         }
     }
-    utl::info FLW 960 "Shift hold round $round: [llength $links] SI pins under $target ps"
+    utl::info FLW 965 "Shift hold round $round: [llength $links] SI pins under $target ps"
     if {[llength $links] == 0} {
         break
     }
@@ -52,4 +52,4 @@ for {set round 0} {$round < 3} {incr round} {
         }
     }
 }
-utl::info FLW 961 "Shift hold: $added delay buffers on SI pins"
+utl::info FLW 966 "Shift hold: $added delay buffers on SI pins"

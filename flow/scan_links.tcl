@@ -11,7 +11,7 @@ proc dtf_csr_data_pins {} {
         }
     }
     if {[llength $pins] == 0} {
-        utl::error FLW 960 "No data pin of a clk_csr register found"
+        utl::error FLW 968 "No data pin of a clk_csr register found"
     }
     return $pins
 }

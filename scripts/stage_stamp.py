@@ -47,7 +47,7 @@ STAGES = {
     "cts": {
         "inputs": ["$results/3_place.odb", "$results/3_place.sdc", "$results/scan_chains.txt",
                    "flow/cts_pre.tcl", "flow/port_padding.tcl", "flow/gate_clones.tcl", "flow/cts_post.tcl", "flow/cts_clock.tcl", "flow/scan_restitch.tcl", "flow/scan_hold.tcl", "flow/scan_links.tcl", "constraints/*.sdc"],
-        "settings": ["*CTS*", "DTF_FLOW_SDC", "DTF_GATE_LOADS", "DTF_RESTITCH_*", "DTF_CLOCK_*", "DTF_PORT_PAD", "DTF_SRAM_*", "DTF_HOLD_*", "DTF_PLACE_SLEW_MARGIN", "HOLD_SLACK_MARGIN", "TNS_END_PERCENT"],
+        "settings": ["*CTS*", "DTF_FLOW_SDC", "DTF_GATE_LOADS", "DTF_RESTITCH_*", "DTF_CLOCK_*", "DTF_PORT_PAD", "DTF_QUEUE_PAD", "DTF_SRAM_*", "DTF_HOLD_*", "DTF_PLACE_SLEW_MARGIN", "HOLD_SLACK_MARGIN", "TNS_END_PERCENT"],
         "results": ["4_*"],
     },
     "route": {
@@ -55,20 +55,20 @@ STAGES = {
                    "flow/route_resume.tcl", "flow/detail_route_pre.tcl", "flow/route_detail_resume.tcl",
                    "flow/port_padding.tcl", "flow/scan_links.tcl"],
         "settings": ["*ROUTING_LAYER*", "*GLOBAL_ROUTE*", "*DETAIL*ROUTE*", "HOLD_SLACK_MARGIN", "TNS_END_PERCENT",
-                     "SKIP_LAST_GASP", "SKIP_INCREMENTAL_REPAIR", "DTF_GRT_*", "DTF_PLACE_SLEW_MARGIN", "DTF_HOLD_BUFFER", "DTF_PORT_PAD"],
+                     "SKIP_LAST_GASP", "SKIP_INCREMENTAL_REPAIR", "DTF_GRT_*", "DTF_PLACE_SLEW_MARGIN", "DTF_HOLD_BUFFER", "DTF_PORT_PAD", "DTF_QUEUE_PAD"],
         "results": ["5_*"],
     },
     "eco": {
         "inputs": ["$results/5_route.odb", "$results/5_route.sdc", "flow/eco_extract.tcl", "flow/eco.tcl", "flow/eco_session.tcl",
                    "flow/port_padding.tcl", "flow/scan_links.tcl",
                    "constraints/*.sdc"],
-        "settings": ["DTF_ECO_*", "DTF_PORT_PAD", "DTF_HOLD_BUFFER", "HOLD_SLACK_MARGIN", "TNS_END_PERCENT"],
+        "settings": ["DTF_ECO_*", "DTF_PORT_PAD", "DTF_QUEUE_PAD", "DTF_HOLD_BUFFER", "HOLD_SLACK_MARGIN", "TNS_END_PERCENT"],
         "results": ["eco_placed.odb"],
     },
     "eco_route": {
         "inputs": ["$results/eco_placed.odb", "$results/5_route.sdc", "flow/eco_route.tcl",
                    "flow/eco_session.tcl", "flow/port_padding.tcl", "flow/scan_links.tcl", "constraints/*.sdc"],
-        "settings": ["DTF_ECO_*", "DTF_PORT_PAD", "GLOBAL_ROUTE_ARGS", "*DETAIL*ROUTE*"],
+        "settings": ["DTF_ECO_*", "DTF_PORT_PAD", "DTF_QUEUE_PAD", "GLOBAL_ROUTE_ARGS", "*DETAIL*ROUTE*"],
         "results": ["6_1_fill.odb", "6_1_fill.sdc"],
     },
     "final": {

@@ -319,7 +319,11 @@ route spent its late passes on it and did not converge (`runs/route-8.rst`).
 So every session that legalizes from the tree stage on (tree, route stage,
 ECO) pads the ports' combinational cells by `DTF_PORT_PAD` sites a side
 first (`port_padding.tcl`). The padding is kept by the legalizer of that
-session only, so each one sources the file.
+session only, so each one sources the file. The same file pads every cell of
+the seed write queue by `DTF_QUEUE_PAD` sites a side: in p9 the queue's 40 um
+window went from 67 % cell area at placement to 92 % after the tree stage
+(its scan-link hold cells, split buffers and wire buffers), and the detailed
+router's last passes stayed there (`runs/route-12.rst`).
 
 ## Routing
 
@@ -373,10 +377,7 @@ stage again from `5_1_grt_unrepaired.odb` (`route_resume.tcl`: the same
 setup as the stock stage and `route_pre.tcl`, then `route_post.tcl`'s
 repairs), without the 25 minutes of global routing, and goes on to detailed
 routing. A session loaded that way read the same figures on p8j's route as
-the routing session. The log messages FLW-0938 and FLW-0960 each stand for
-two different lines (port hold rounds and buffers; shift hold rounds in the
-tree stage and the held nets here); a new number would change the stage's
-inputs and redo it, so they stay until the next tree stage runs anyway. Detailed
+the routing session. Detailed
 routing of the whole block needs about 48 GB at 10 threads even with
 jemalloc, which the Makefile preloads for the route and final stages: with
 the C library's allocator the first attempt was killed at 49 GB on this
