@@ -292,6 +292,11 @@ tripled the link wire (331,365 um in p8e against 94,663 um as stitched,
 it. The new order is written to `4_scan_chains.txt`, which the scan flush
 reads.
 
+`cts_post.tcl` writes the stage's database after each of its steps into
+`cts_steps/` of the results (`4_clock`, `4_restitch`, `4_scan_hold`,
+`4_repair_design`, `4_setup`), so that a check can read any step without a
+new tree stage.
+
 The stock repair after the tree is skipped. Instead `cts_post.tcl` reads the
 flow SDC again with `::clock_tree_built` set, so that the port budgets are
 counted from the built tree's mean arrival. Shift paths into SI pins get a
