@@ -179,3 +179,4 @@ include scripts/measure/measure.mk
 include scripts/signoff.mk
 include scripts/handoff/handoff.mk
 include scripts/engines3/engines3.mk
+include scripts/rtl_stitch/rtl_stitch.mk

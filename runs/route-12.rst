@@ -33,8 +33,9 @@ M4. A count of ``5_1_grt.odb`` in that window (taps left out) gives
 hold cells (172 um2), 389 clock split buffers and 605 wire buffers. The
 block holds 20,271 scan-link hold cells and 3,075 clock split buffers in all.
 The tail of the route is therefore one crowded window on one thread, not
-the block as a whole. The next layout pass should give the write queue
-room at placement; that has not been tried.
+the block as a whole. The next layout pass, p10 (commit 2db5e39), pads
+every cell of the write queue by one site a side in each legalization from
+the tree stage on.
 
 Passes
 ------
@@ -45,3 +46,20 @@ gives), with a peak of 47.7 GB and 4 GB of swap. Its snapshot
 (``drt_iter0.odb``, 438 MB) was read back in a session of its own: the
 design loads, the global router reports its routes, and 270,086 of 270,244
 nets carry wires and guides.
+
+The run went on at the same counts as route-11 (pass 1 took 37.3 minutes
+with a peak of 47.8 GB, and pass 13 ended at 260 violations) and was in
+pass 16 when the session ended, which stopped it. Before the next session
+the machine was replaced, and the build folder with the snapshots, the
+global route and the log went with it. So ``make route-detail-resume`` has
+not been run on a real stop, and p9 has no routed database. The next layout
+is made from an empty build (p10).
+
+=========== ============ ======================
+pass        violations   time
+=========== ============ ======================
+0           90,757       35.7 min, 47.7 GB peak
+1           not kept     37.3 min, 47.8 GB peak
+13          260
+16          not reached  stopped by the session's end
+=========== ============ ======================

@@ -7,19 +7,22 @@ outer layers with a fixed-point Kalman filter, and sends out the seeds that
 show three or more layers where a hit was expected and none was found. It is
 one flat block, `dtf`, in ASAP7 at long-life grade, with nine SRAM macros.
 
-**Release 1.0 is not signed off.** Its layout is route-9, the routed database
-of the current RTL, without the post-route ECO, whose routing has not yet
-run to its end. Sign-off judges it open on setup, hold, slew, clock slew, the
-comparison with the RTL and the event-time goal, and the project's own
+**Release 1.0 is not signed off.** Its layout is route-9 without the
+post-route ECO (release run release-1, commit 9296488), of the RTL of
+commit 237408a. Sign-off judges it open on setup, hold, slew, clock slew,
+the comparison with the RTL and the event-time goal, and the project's own
 checks miss on clock slew, port register skew, trunk layers and end-of-life
 setup. Every miss is listed below and in `signoff/pending`.
 
-`main` has moved on from the release by two mends, each a change of what is
-laid out: the seed write queue writes first while it is one seed short of
-full, so that no seed is lost at a legal input (commit 12141a3), and the
-flow times hold on every scan link, so that links from `clk_csr` registers
-into `clk` registers are repaired (commit 292dc3d). Their layout pass, p9,
-has not reached sign-off (section Next layout).
+Release 1.0 is also the last finished layout, and its netlist holds two
+defects that `main` mends. It loses seeds when two 128-seed bursts meet
+dispatch (up to 23 seeds of an event with two engines), and its scan links
+from `clk_csr` registers into `clk` registers fail hold by up to 60.3 ps,
+so the chains that hold them shift wrong data. On `main` the seed write
+queue writes first while it is one seed short of full (commit 12141a3), and
+the flow times and repairs hold on every scan link (commits 292dc3d and
+c313cc2). No layout of `main` has been routed to its end or signed off
+(section Next layout).
 
 ![dtf as routed in route-9 (runs/route-9.rst), drawn by make picture](runs/route-9.png)
 
@@ -129,11 +132,14 @@ Open, each with its runs:
   largest size (eco-p8o).
 - **Trunk layers**, **port register skew** and **end-of-life setup**: the
   project's checks, with figures in the table above.
-- **RTL comparison**: 1,335 registers not shown equal, where p8d's placed
-  netlist passed (rtl-p8d). On p9 the synthesized and placed netlists pass,
-  and from the tree database on 1,079 registers are left unpaired (rtl-p9),
-  so one of the tree stage's edits loses the pairing. Which one is not
-  traced.
+- **RTL comparison**: 1,335 registers not shown equal on release-1. On
+  p10 the tree stage's database passes after the clock edits and fails once
+  the chains are re-stitched by clock arrival, a step that moves SI pins
+  alone. With every SI pin put back on its first stitch the same database
+  passes again (rtl-p10, `make rtl-first-stitch`). The comparison holds
+  `scan_en` at 0, where SI is not selected, so the pending rows give this as
+  a fault of the check (`tool:`), with the first-stitch run standing in.
+  Release-1's netlist has not been run that way.
 - **Event time** (566 against 396 cycles, about 573 at worst). An event
   that closes early in its slot starts one cycle after the previous event's
   `track_last`, so its time is the previous event's time from its lasts
@@ -251,6 +257,7 @@ and Icarus Verilog.
 | `make early` | `signoff run --early` on the placed database |
 | `make fourstate` | the four-state reset simulation in Icarus |
 | `make engines3` | every bench case at `NUM_ENGINES` = 3, in Verilator outside sign-off |
+| `make rtl-first-stitch` | `signoff run --only rtl` on a copy of `STITCH_DB` with every SI pin on its first stitch (`scripts/rtl_stitch`) |
 | `make engines3-sweep` | the write queue's three-event case with the second burst 0 to 40 cycles before its slot end, at two and three engines, into `scripts/engines3/sweep.txt` (`SWEEP_OLD_RTL=` an older RTL folder for its seeds-lost columns) |
 | `make eol-report` | end-of-life setup at SS with OCV and aging, every mode, by clock and path group, into `build/reports/eol_timing.rpt` (`FINAL_DB=`, `FINAL_SPEF=`) |
 | `make clock-report` | clock wire by layer, trunk and leaf nets apart, into `build/reports/clock_routing.rpt` (`FINAL_DB=`) |
