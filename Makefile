@@ -180,3 +180,4 @@ include scripts/signoff.mk
 include scripts/handoff/handoff.mk
 include scripts/engines3/engines3.mk
 include scripts/rtl_stitch/rtl_stitch.mk
+include scripts/gatebench/gatebench.mk

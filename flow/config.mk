@@ -180,6 +180,12 @@ export POST_GLOBAL_ROUTE_TCL = $(DTF_FLOW)/route_post.tcl
 # The stock repair after global routing is replaced by the bounded one in
 # route_post.tcl (its slew repair ran over 40 minutes in route-6)
 export SKIP_INCREMENTAL_REPAIR = 1
+# The stock antenna step after global routing builds the detailed router's
+# design, whose instance-move callback then crashed in route_post.tcl's
+# legalization (signal 11, p10) and at the session's exit (grt-6). The step
+# found no violation on either route, and the detailed route repairs antennas
+# on its own.
+export SKIP_ANTENNA_REPAIR = 1
 # Setup repair on global-route parasitics: this share (%) of the violating
 # endpoints, and passes on the worst until this many iterations, each
 # later endpoint one pass more (about 25 s an iteration at this size)

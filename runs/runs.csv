@@ -57,3 +57,4 @@ route-10,c313cc2,detailed route of p9 (stopped in its first pass),,,,,,,,"from g
 rtl-p9,526e4c1,RTL comparison along p9's stages,,,,,,,,"signoff --only rtl with each stage database standing in for the final one: synthesis and placement show every register equal (111 and 109 of 110,976 points on random runs); the tree and global-route databases leave 1,079 of 36,953 registers and 4 SRAM addr_in[7] differing, with the store's merged g_memory[k].addr[7] and the engines' low adder bits without a partner; registers equal by name and cell from placement to tree, so the tree stage's logic edits lose the pairing; the edit was not traced"
 mutants-1,526e4c1,mutation draws beyond the default,,,,,,,,"signoff --only mutants --seed 2, 3, 4 on 526e4c1's bench: 28/30 and 16/20, 22/30 (FAIL) and 17/20, 24/30 (FAIL) and 20/20; survivors mostly in pending store pages 14 to 19; after new cases in pending_store, slices, params, counters and overlap and a register port ready rule (no RTL change): 29/30 and 19/20, 29/30 and 19/20, 27/30 and 20/20, default 30/30 and 20/20; bench 15 of 15 in 20.1 s; seven survivors left"
 route-11,526e4c1,detailed route of p9 (stopped in pass 23),,,,,,,,"from grt-6's 5_1_grt.odb, make route-detail NUM_CORES=12 with jemalloc at 21:27; pass 0 116,091 violations (46.9 GB and 4.8 GB of swap), pass 1 30,418, pass 3 3,178, pass 11 267, pass 22 130; from pass 11 one region on one thread, 8 to 18 min a pass; stopped at 02:41 in pass 23 (5 h 15 min); probe of 5_1_grt.odb with the func SDC at SS: -48.7 ps over 33 endpoints, 7 of them SI links (worst from a clk_csr register through 8 hold cells); scan-link hold at TT +12.6 ps func, +14.1 ps shift, clk_csr links +238.5 ps (placement parasitics)"
+gatebench-1,5697b96,gate-level bench of seed_burst on the synthesis to global-route netlists,,,,,,,,"make gate-bench at 3 threads; 1_2_yosys.v, 3_1_place_gp_skip_io.odb, 3_place.odb, cts_steps 4_clock, 4_restitch, 4_scan_hold, 4_repair_design, 4_setup, 4_cts.odb and 5_1_grt_repaired.odb all PASS (events 7 to 9 128 seeds each, SEED_DROP 0), build 335 to 618 s, run 1.1 to 11.6 s, peak 3.0 to 3.8 GB; the RTL before 12141a3 synthesized by make synth FAILS (event 9 105 of 128, SEED_DROP 23), as does a stitched netlist with write_first tied low (events 8 and 9 125 and 80 of 128 candidates)"

@@ -3,8 +3,10 @@
 
 import argparse
 import json
+import os
 import re
 import shutil
+import signal
 import subprocess
 import sys
 import time
@@ -51,6 +53,18 @@ class Result:
     log: Path = None
 
 
+def run_limited(command, seconds, **options):
+    """subprocess.run whose time-out stops the command's whole process group, compilers included."""
+    with subprocess.Popen(command, start_new_session=True, **options) as process:
+        try:
+            process.wait(timeout=seconds)
+        except subprocess.TimeoutExpired:
+            os.killpg(process.pid, signal.SIGKILL)
+            process.wait()
+            raise
+    return process.returncode
+
+
 def need_tool(name):
     if shutil.which(name) is None:
         raise BenchError(f"{name} is not on PATH")
@@ -84,15 +98,16 @@ def bench_source(out, engines):
     return copy
 
 
-def build(out, engines=2, rtl=ROOT / "rtl", extra=(), defines=()):
-    """Verilator binary of the testbench and RTL; returns its path."""
+def build(out, engines=2, rtl=ROOT / "rtl", extra=(), defines=(), design=None, threads=THREADS, seconds=None):
+    """Verilator binary of the testbench and RTL, or of the design files given instead; returns its path."""
     for tool in ("verilator", "make"):
         need_tool(tool)
     out = Path(out)
     out.mkdir(parents=True, exist_ok=True)
-    models = [ROOT / "sim" / "models" / "fakeram_256x128.v", ROOT / "sim" / "models" / "fakeram_256x64.v",
-              HERE / "clock_gate_cell.sv"]
-    sources = models + design_files(rtl) + [bench_source(out, engines)] + [Path(name) for name in extra]
+    if design is None:
+        design = [ROOT / "sim" / "models" / "fakeram_256x128.v", ROOT / "sim" / "models" / "fakeram_256x64.v",
+                  HERE / "clock_gate_cell.sv"] + design_files(rtl)
+    sources = [Path(name) for name in design] + [bench_source(out, engines)] + [Path(name) for name in extra]
     for path in sources:
         if not path.is_file():
             raise BenchError(f"missing source {path}")
@@ -101,20 +116,23 @@ def build(out, engines=2, rtl=ROOT / "rtl", extra=(), defines=()):
     command = ["verilator", "--cc", "--main", "--exe", "--timing", "--timescale", "1ns/1ps",
                "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-UNOPTFLAT", "-Wno-MODDUP", "-Wno-TIMESCALEMOD",
                "-Wno-ZERODLY", "-DFUNCTIONAL", "--x-initial", "unique", "--x-assign", "unique",
-               "--output-groups", str(THREADS), "--output-split-cfuncs", "1000",
+               "--output-groups", str(threads), "--output-split-cfuncs", "1000",
                "--Mdir", str(obj), "--prefix", "Vbench", "--top-module", "dtf_tb", "-o", "bench",
                f"-I{Path(rtl)}"] + [f"-D{define}" for define in defines] + [str(path) for path in sources]
+    make = ["make", "-s", "-C", str(obj), "-f", "Vbench.mk", f"-j{threads}", "OPT_FAST=-O1", "OPT_GLOBAL=-O1"]
     log = out / "build.log"
+    began = time.monotonic()
     with log.open("w") as handle:
-        handle.write(" ".join(command) + "\n")
-        handle.flush()
-        if subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT).returncode != 0:
-            raise BenchError(f"Verilator failed, see {log}")
-        make = ["make", "-s", "-C", str(obj), "-f", "Vbench.mk", f"-j{THREADS}", "OPT_FAST=-O1", "OPT_GLOBAL=-O1"]
-        handle.write(" ".join(make) + "\n")
-        handle.flush()
-        if subprocess.run(make, stdout=handle, stderr=subprocess.STDOUT).returncode != 0:
-            raise BenchError(f"the C++ build failed, see {log}")
+        for step, what in ((command, "Verilator"), (make, "the C++ build")):
+            handle.write(" ".join(step) + "\n")
+            handle.flush()
+            left = None if seconds is None else max(1.0, seconds - (time.monotonic() - began))
+            try:
+                status = run_limited(step, left, stdout=handle, stderr=subprocess.STDOUT)
+            except subprocess.TimeoutExpired:
+                raise BenchError(f"build time-out after {seconds} s in {what}, see {log}") from None
+            if status != 0:
+                raise BenchError(f"{what} failed, see {log}")
     binary = obj / "bench"
     if not binary.is_file():
         raise BenchError(f"no binary at {binary}")
@@ -173,30 +191,30 @@ def parse(name, text, returncode):
     return result
 
 
-def run_case(binary, folder, name, log_folder):
+def run_case(binary, folder, name, log_folder, seconds=RUN_SECONDS, start=("+verilator+seed+1",)):
     """One run of the binary from folder, which holds tests/cases/name."""
     log = Path(log_folder) / f"{name}.log"
     if not (Path(folder) / "tests" / "cases" / name / "length.hex").is_file():
         return Result(name, reason=f"missing case {name} under {folder}", log=log)
-    command = [str(binary), "+verilator+seed+1", f"+test={name}", f"+period_ns={PERIOD_NS}"]
+    command = [str(binary)] + list(start) + [f"+test={name}", f"+period_ns={PERIOD_NS}"]
     began = time.monotonic()
     try:
-        process = subprocess.run(command, cwd=folder, capture_output=True, text=True, timeout=RUN_SECONDS)
+        process = subprocess.run(command, cwd=folder, capture_output=True, text=True, timeout=seconds)
         text = process.stdout + process.stderr
         result = parse(name, text, process.returncode)
     except subprocess.TimeoutExpired:
         text = ""
-        result = Result(name, reason=f"time-out after {RUN_SECONDS} s")
+        result = Result(name, reason=f"time-out after {seconds} s")
     result.seconds = time.monotonic() - began
     result.log = log
     log.write_text(" ".join(command) + "\n" + text)
     return result
 
 
-def run_cases(binary, folder, names, log_folder):
+def run_cases(binary, folder, names, log_folder, threads=THREADS, **options):
     Path(log_folder).mkdir(parents=True, exist_ok=True)
-    with ThreadPoolExecutor(THREADS) as pool:
-        return list(pool.map(lambda name: run_case(binary, folder, name, log_folder), names))
+    with ThreadPoolExecutor(threads) as pool:
+        return list(pool.map(lambda name: run_case(binary, folder, name, log_folder, **options), names))
 
 
 def generate(out, engines, names):

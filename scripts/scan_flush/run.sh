@@ -54,32 +54,14 @@ cycles=$(python3 "$here/scan_flush.py" expect --chains "$chains" --netlist "$net
 # Icarus runs the kit's own four-state flop and clock gate models. Verilator
 # cannot read their UDPs and gets two-state ones from this folder.
 platform=${PLATFORM_DIR:-/opt/orfs/flow/platforms/asap7}
-stdcell=$platform/verilog/stdcell
 if [ "$simulator" = icarus ]; then
-    sequential=$stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+    sequential=$platform/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 else
     sequential=$here/scan_cells.v
 fi
-rvt_cells="$stdcell/asap7sc7p5t_AO_RVT_TT_201020.v
-           $stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v
-           $stdcell/asap7sc7p5t_OA_RVT_TT_201020.v
-           $stdcell/asap7sc7p5t_SIMPLE_RVT_TT_201020.v
-           $stdcell/empty.v
-           $sequential"
 srams="$root/sim/models/fakeram_256x128.v $root/sim/models/fakeram_256x64.v"
-cells=$rvt_cells
-
-# The kit has Verilog models for the RVT cells only, so the LVT and SLVT
-# models are the same files with the suffix renamed. The UDPs are already
-# declared by the RVT files and are left out of the copies.
-for suffix in $(grep -oE '_ASAP7_75t_[A-Z]+\b' "$netlist" | sort -u | sed 's/_ASAP7_75t_//'); do
-    if [ "$suffix" = R ]; then
-        continue
-    fi
-    renamed=$out/cells_$suffix.v
-    sed -e '/^primitive/,/^endprimitive/d' -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$suffix/g" $rvt_cells > "$renamed"
-    cells="$cells $renamed"
-done
+cells=$(PLATFORM_DIR=$platform python3 "$here/scan_flush.py" models --netlist "$netlist" --out "$out" "$sequential") ||
+    fail "no cell models for $netlist"
 
 # build
 # In Verilator, unknowns are drawn at random at start-up, so a flop left out

@@ -3,11 +3,15 @@
 
 import argparse
 import json
+import os
 import re
 import sys
 from pathlib import Path
 
 CONFIG = Path(__file__).resolve().parents[2] / "flow" / "config.mk"
+PLATFORM = Path(os.environ.get("PLATFORM_DIR") or "/opt/orfs/flow/platforms/asap7")
+RVT_MODELS = ("asap7sc7p5t_AO_RVT_TT_201020.v", "asap7sc7p5t_INVBUF_RVT_TT_201020.v",
+              "asap7sc7p5t_OA_RVT_TT_201020.v", "asap7sc7p5t_SIMPLE_RVT_TT_201020.v", "empty.v")
 MIN_WINDOW = 64
 EXTRA_CYCLES = 256
 
@@ -140,6 +144,42 @@ class Netlist:
                 continue
             return "undriven", net, inversions
         return "loop", net, inversions
+
+
+def cell_models(netlist, out, sequential):
+    """Model files for the cells of a netlist: the kit's RVT models and the sequential ones given.
+
+    The kit has Verilog models for the RVT cells only, so the LVT and SLVT
+    models are the same files with the suffix renamed, written to out. The
+    UDPs are already declared by the RVT files and are left out of the copies.
+    """
+    stdcell = PLATFORM / "verilog" / "stdcell"
+    rvt = [stdcell / name for name in RVT_MODELS] + [Path(name) for name in sequential]
+    missing = [str(path) for path in rvt if not path.is_file()]
+    if missing:
+        raise OSError(f"no cell model {' '.join(missing)}")
+    text = Path(netlist).read_text()
+    suffixes = sorted(set(re.findall(r"_ASAP7_75t_([A-Z]+)\b", text)) - {"R"})
+    models = list(rvt)
+    Path(out).mkdir(parents=True, exist_ok=True)
+    for suffix in suffixes:
+        renamed = Path(out) / f"cells_{suffix}.v"
+        with open(renamed, "w") as target:
+            for path in rvt:
+                source = re.sub(r"^primitive.*?^endprimitive[^\n]*\n?", "", path.read_text(), flags=re.M | re.S)
+                target.write(re.sub(r"_ASAP7_75t_R\b", f"_ASAP7_75t_{suffix}", source))
+        models.append(renamed)
+    return models
+
+
+def print_models(arguments):
+    try:
+        models = cell_models(arguments.netlist, arguments.out, arguments.sequential)
+    except OSError as error:
+        print(f"scan_flush: {error}", file=sys.stderr)
+        return 1
+    print(" ".join(str(path) for path in models))
+    return 0
 
 
 def expect(arguments):
@@ -370,6 +410,12 @@ def main():
     command.add_argument("--expect", required=True)
     command.add_argument("--trace", required=True)
     command.set_defaults(run=check)
+
+    command = commands.add_parser("models", help="cell model files for a netlist, with renamed Vt copies")
+    command.add_argument("--netlist", required=True)
+    command.add_argument("--out", required=True, help="folder for the renamed copies")
+    command.add_argument("sequential", nargs="*", help="models of the flops and clock gates")
+    command.set_defaults(run=print_models)
 
     command = commands.add_parser("corrupt", help="write a broken netlist and a wrong chain file")
     command.add_argument("--chains", required=True)

@@ -90,6 +90,10 @@ the third event), and `make engines3` runs every case at `NUM_ENGINES` = 3
 (the old RTL fails there with 113 of 128). The mutation check draws no
 mutant in the write-first guard. With `write_first` tied low in a copy of
 the RTL, only `seed_burst` failed; `workload` and `overlap` passed.
+`make gate-bench` runs `seed_burst` on a netlist. The netlists of p10
+pass it from synthesis to the repaired global route, and the flow's
+synthesis of the RTL before the guard fails it with the same 105 of 128
+seeds and `SEED_DROP` at 23 (`runs/gatebench-1.rst`).
 The function checks of `make ci-function`, run in a clone of commit bbf1ab6
 (where the lock has no `../shared` to compare and reads not applicable),
 give bench 15 of 15, lines 99.85 %, branches 98.76 %, mutants 30 of 30 and
@@ -167,34 +171,37 @@ Open, each with its runs:
 
 ## Next layout
 
-p9 lays out commit 12141a3's RTL with the flow of commit c313cc2. It is
-not signed off, and `signoff/pending` and the table above still give
-release-1's figures. Its stages so far:
+p10 lays out `main`'s RTL (commit 12141a3's) with the flow of commit
+5697b96, from an empty build. It replaces p9, whose stages went with the
+machine they were built on: p9 reached a global route with no overflow
+(grt-6) and a detailed route stopped in pass 23 with 130 violations
+(route-11) and again in pass 16 (route-12). Nearly all of route-11's last
+violations lay in one 40 um window over the seed write queue at 92 % cell
+area, so p10 pads every cell of the queue by one site a side in each
+legalization from the tree stage on. p10 is not signed off, and the table
+above and `signoff/pending` give release-1's figures.
 
 | stage | result | run |
 | --- | --- | --- |
-| synthesis | 194,577 cells (release-1's RTL 194,186) | place-12 |
-| placement | -26.2 ps after repair, 4 endpoints, worst the engines' SRAM read data into `stubs_5` (place-9 +2.7 ps) | place-12 |
-| clock tree | setup -51.6 ps after repair, 56 endpoints (cts-12 -26.8 ps, 14); flow hold +5.0 ps; with the sign-off SDC one corner a session on placement parasitics, hold +6.8 ps at FF and +11.3 ps at SS in func, +7.6 and +21.3 ps in shift, the links from `clk_csr` into `clk` registers +165.2 ps and +345.7 ps | cts-13 |
-| global route | no overflow; setup -58.9 ps after repair, 98 endpoints (grt-5 -32.5 ps); flow hold +5.0 ps; 171 slew misses; scan-link hold as after the tree, and at TT +12.6 ps in func and +14.1 ps in shift (placement parasitics, route-11). The session crashed on exit after writing its database, so detailed routing has not started | grt-6 |
+| synthesis | 194,697 instances | place-13 |
+| placement | +0.05 ps after repair, no failing endpoint (611 before, worst -703.0 ps at the engines' `stubs_5`); 232,603 instances | place-13 |
+| clock tree | 1 h 20 min at 12 threads; setup -295.7 ps and 1,420 endpoints before repair, -82.2 ps and 128 after (p9's cts-13 -51.6 ps, 56); flow hold +5.0 ps with 2,396 hold buffers; 20,406 chain-link delay cells; the queue's densest 40 um window 67 % at placement and 88 % after the tree (p9 91.6 %) | cts-14 |
+| global route | no overflow (2,435,398 um); setup -94.4 ps after repair, 596 endpoints (grt-6 -58.9 ps, 98); flow hold +5.0 ps; the session then crashed in the legalization after its repairs (signal 11 in the detailed router's move callback), and the stage was run again from its unrepaired route with `make route-resume` | grt-7 |
+| detailed route | running | route-13 |
 
-| detailed route | stopped in pass 23 with 130 violations, after 5 h 15 min at 12 threads; the first pass peaked at 46.9 GB with 4.8 GB of swap, and from pass 11 on the router worked on one region with one thread, 8 to 18 minutes a pass | route-11 |
+Detailed routing writes its database after each pass, and `make
+route-detail-resume` goes on from the newest one in a later session on the
+same machine. The route needs more than five hours from its start, and the
+final stage and `make signoff` follow it, so a layout of `main` takes more
+than one session.
 
-Detailed routing starts from the kept global route with `make route-detail`.
-It needs more than five hours from its start to the final stage, so it must
-start early in a session, and `make signoff` follows in the next one. An
-earlier attempt (route-10, recorded in `runs/grt-6.rst`) was stopped in its
-first pass.
-
-On the global route, the func SDC at SS with placement parasitics reads
--48.7 ps of setup over 33 endpoints (`runs/route-11.rst`). Seven of them are
-scan links into SI pins, the worst from a `clk_csr` register through 8 hold
-cells. In func mode `scan_en` is held at 0 and sign-off still times SI for
-one cycle of `clk`, while the flow times these links with the shift
+On p9's global route, the func SDC at SS with placement parasitics read
+-48.7 ps of setup over 33 endpoints (`runs/route-11.rst`). Seven of them
+were scan links into SI pins, the worst from a `clk_csr` register through 8
+hold cells. In func mode `scan_en` is held at 0 and sign-off still times SI
+for one cycle of `clk`, while the flow times these links with the shift
 multicycle, so its setup repair does not see them. Whether sign-off fails
-on them was not run. The scan-link procedures were tried on p9's placement first. Their count
-check stopped the first version, which put the `clk_csr` registers in both
-sets (`runs/place-12.rst`).
+on them has not been run.
 
 ## Release
 
@@ -257,6 +264,7 @@ and Icarus Verilog.
 | `make early` | `signoff run --early` on the placed database |
 | `make fourstate` | the four-state reset simulation in Icarus |
 | `make engines3` | every bench case at `NUM_ENGINES` = 3, in Verilator outside sign-off |
+| `make gate-bench` | the testbench's `seed_burst` case, or those of `GATE_BENCH_CASES`, on a gate-level netlist (`NETLIST=` a netlist or database); not in CI |
 | `make rtl-first-stitch` | `signoff run --only rtl` on a copy of `STITCH_DB` with every SI pin on its first stitch (`scripts/rtl_stitch`) |
 | `make engines3-sweep` | the write queue's three-event case with the second burst 0 to 40 cycles before its slot end, at two and three engines, into `scripts/engines3/sweep.txt` (`SWEEP_OLD_RTL=` an older RTL folder for its seeds-lost columns) |
 | `make eol-report` | end-of-life setup at SS with OCV and aging, every mode, by clock and path group, into `build/reports/eol_timing.rpt` (`FINAL_DB=`, `FINAL_SPEF=`) |

@@ -74,8 +74,9 @@ its entry, and every other chain passes.
 
 Verilator cannot read the UDPs of the kit's sequential models, so
 `scan_cells.v` gives two-state models of SDFH and ICG. The combinational cells
-are the kit's RVT models, renamed for the LVT and SLVT cells, and the SRAMs
-use the project's behavioural models. Verilator starts every flop and latch
+are the kit's RVT models, renamed for the LVT and SLVT cells by
+`scan_flush.py models`, and the SRAMs use the project's behavioural models.
+The gate-level bench (`scripts/gatebench`) takes its cell models the same way. Verilator starts every flop and latch
 from a random value, so a flop that takes no part in the shift or an
 undriven SI shows up as mismatches.
 
