@@ -429,11 +429,13 @@ Open items
   comparison with the RTL leaves 1,335 registers unproved. The IR drop
   meets its limit.
 - The views will change. Release 1.0 is route-9 without the post-route
-  ECO. The next layout is of new RTL: the seed write queue writes first
-  while it is one seed short of full, so that no seed is lost at a legal
-  input, and the flow times hold on every scan link, so that links from
-  ``clk_csr`` registers into ``clk`` registers are repaired. That layout has
-  not been signed off.
+  ECO, and its netlist holds two defects. It loses up to 23 seeds of an
+  event when two 128-seed bursts meet dispatch, a legal input, and its scan
+  links from ``clk_csr`` registers into ``clk`` registers fail hold by up to
+  60.3 ps, so the chains that hold them shift wrong data. The RTL and flow
+  that mend both have no finished layout yet: the seed write queue writes
+  first while it is one seed short of full, and the flow times and repairs
+  hold on every scan link.
 - Around the models the register port inputs miss hold by up to 8.5 ps at
   SS and 7.9 ps at FF, which flat timing does not show, since it removes the
   reconvergence pessimism of the divider's path (section Timing at the

@@ -52,6 +52,42 @@ chain-link delay cells added by the tree stage. The counts are from an
 odb walk over 10 um bins (taps and fillers left out), not from a check of
 the flow.
 
+Scan-link hold as sign-off reads it, from ``scripts/measure/scan_link_hold.tcl``
+on ``4_cts.odb`` (the sign-off SDC of one mode at one corner, propagated
+clocks, placement parasitics, one thread a session):
+
+============ ============ ============== ============== ==============
+mode, corner worst hold   worst SI of    worst SI of    links from
+             at any pin   a ``clk``      a ``clk_csr``  ``clk_csr``
+                          register       register       into ``clk``
+============ ============ ============== ============== ==============
+func, SS     +18.0 ps     +18.0 ps       +19.7 ps       +351.7 ps
+func, TT     +12.5 ps     +12.5 ps       +13.6 ps       +243.7 ps
+func, FF     +7.3 ps      +7.3 ps        +8.2 ps        +169.5 ps
+shift, SS    +22.2 ps     +22.2 ps
+shift, TT    +13.6 ps     +13.6 ps
+shift, FF    +7.9 ps      +7.9 ps
+============ ============ ============== ============== ==============
+
+These are placement parasitics on the tree database, not the routed and
+extracted layout that sign-off reads.
+
+The same session at SS in func mode reads setup on every SI pin, since the
+sign-off SDC holds ``scan_en`` at 0 but still times SI at one cycle. 20 SI
+pins fail, TNS -3.35 ns over all endpoints:
+
+.. code-block:: text
+
+   scan_in[48] (in) -> 7 x HB3xp67 -> u_csr_regs/g_map[19].word[28]$_SDFF_PN1_/SI        -286.5 ps
+   u_csr_regs/g_map[4].word[10]/QN -> 6 wire buffers, 11 x HB3xp67
+       -> u_stub_binner/u_store/g_page[9].u_page/g_slot[5].complement[38]$_DFF_P_/SI     -126.6 ps
+   u_engine[0].u_kalman/cross_sum_1[1][28]$_DFF_P_/SI                                    -113.1 ps
+
+The flow times SI with the shift multicycle, so its setup repair does not
+see these, and the hold cells on the ``clk_csr`` link are about 1 ns,
+where both flops share ``clk`` in shift mode. This is open for the next
+layout pass.
+
 Global route
 ------------
 

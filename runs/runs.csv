@@ -58,3 +58,7 @@ rtl-p9,526e4c1,RTL comparison along p9's stages,,,,,,,,"signoff --only rtl with 
 mutants-1,526e4c1,mutation draws beyond the default,,,,,,,,"signoff --only mutants --seed 2, 3, 4 on 526e4c1's bench: 28/30 and 16/20, 22/30 (FAIL) and 17/20, 24/30 (FAIL) and 20/20; survivors mostly in pending store pages 14 to 19; after new cases in pending_store, slices, params, counters and overlap and a register port ready rule (no RTL change): 29/30 and 19/20, 29/30 and 19/20, 27/30 and 20/20, default 30/30 and 20/20; bench 15 of 15 in 20.1 s; seven survivors left"
 route-11,526e4c1,detailed route of p9 (stopped in pass 23),,,,,,,,"from grt-6's 5_1_grt.odb, make route-detail NUM_CORES=12 with jemalloc at 21:27; pass 0 116,091 violations (46.9 GB and 4.8 GB of swap), pass 1 30,418, pass 3 3,178, pass 11 267, pass 22 130; from pass 11 one region on one thread, 8 to 18 min a pass; stopped at 02:41 in pass 23 (5 h 15 min); probe of 5_1_grt.odb with the func SDC at SS: -48.7 ps over 33 endpoints, 7 of them SI links (worst from a clk_csr register through 8 hold cells); scan-link hold at TT +12.6 ps func, +14.1 ps shift, clk_csr links +238.5 ps (placement parasitics)"
 gatebench-1,5697b96,gate-level bench of seed_burst on the synthesis to global-route netlists,,,,,,,,"make gate-bench at 3 threads; 1_2_yosys.v, 3_1_place_gp_skip_io.odb, 3_place.odb, cts_steps 4_clock, 4_restitch, 4_scan_hold, 4_repair_design, 4_setup, 4_cts.odb and 5_1_grt_repaired.odb all PASS (events 7 to 9 128 seeds each, SEED_DROP 0), build 335 to 618 s, run 1.1 to 11.6 s, peak 3.0 to 3.8 GB; the RTL before 12141a3 synthesized by make synth FAILS (event 9 105 of 128, SEED_DROP 23), as does a stitched netlist with write_first tied low (events 8 and 9 125 and 80 of 128 candidates)"
+route-12,30645e8,detailed route of p9 with pass snapshots (stopped in pass 16),,,,,,,,"from grt-6's 5_1_grt.odb, make route-detail NUM_CORES=12 with the router writing its database after each pass: pass 0 90,757 violations in 35.7 min (47.7 GB peak), pass 1 37.3 min, pass 13 260; stopped by the session's end in pass 16; the machine was replaced before the next session, so the snapshots and the global route were lost; route-11's last violations lay in one 40 um window over the seed write queue at 92 % cell area"
+place-13,5697b96,"synthesis to detailed placement (p10, empty build)",0.05,0,,,,,232603,"make route NUM_CORES=12 from an empty build: 194,697 instances at synthesis (10 min), global placement 20 min, detailed placement and repairs 16 min; setup -703.0 ps and 611 endpoints before repair, +0.05 ps and none after (place-12 -26.2 ps, 4); RTL comparison passes every register (rtl-p10)"
+cts-14,5697b96,"clock tree (p10, write queue padded)",-82.2,-10674,5.0,,,,277896,"1 h 20 min at 12 threads; 9,984 drain port and 11,543 write queue cells padded one site a side; 3,252 clock split buffers, 25,258 SI pins re-stitched, 20,406 chain-link delay cells; setup -295.7 ps and 1,420 endpoints before repair, -82.2 ps and 128 after (cts-13 -51.6, 56), 2,396 hold buffers; queue window 67 % at placement, 88 % after (p9 91.6 %), store windows 93 %; scan-link hold on placement parasitics (sign-off SDC): func +18.0/+12.5/+7.3 ps at SS/TT/FF, shift +22.2/+13.6/+7.9 ps, clk_csr to clk links +351.7/+243.7/+169.5 ps"
+rtl-p10,c1d6947,RTL comparison along p10's tree stage,,,,,,,,"signoff --only rtl on step databases: 3_place and 4_clock pass every register and SRAM input; 4_restitch (chains re-stitched by clock arrival, SI pins alone moved, every other input pin on its driver) 275 of 36,956 registers and 1 SRAM input differ, 39 RTL registers without a partner; 4_restitch with every SI pin back on its first stitch passes (make rtl-first-stitch, 1,516 s); both rtl pending rows become tool: rows"

@@ -195,13 +195,18 @@ same machine. The route needs more than five hours from its start, and the
 final stage and `make signoff` follow it, so a layout of `main` takes more
 than one session.
 
-On p9's global route, the func SDC at SS with placement parasitics read
--48.7 ps of setup over 33 endpoints (`runs/route-11.rst`). Seven of them
-were scan links into SI pins, the worst from a `clk_csr` register through 8
-hold cells. In func mode `scan_en` is held at 0 and sign-off still times SI
-for one cycle of `clk`, while the flow times these links with the shift
-multicycle, so its setup repair does not see them. Whether sign-off fails
-on them has not been run.
+Sign-off times the SI pins in func mode at one cycle, while the flow times
+them with the shift multicycle, so the flow's setup repair never sees them.
+On p10's tree database the func SDC at SS with placement parasitics reads
+20 SI pins failing setup, the worst -286.5 ps from `scan_in[48]` through 7
+hold cells into `u_csr_regs/g_map[19].word[28]`, then -126.6 ps on a link
+from a `clk_csr` register into a `clk` register through 6 wire buffers and
+11 hold cells (grt-7). Such links need far less hold delay in shift mode,
+where both ends are on `clk`, so the flow over-pads them. The comment in
+`flow/scan_links.tcl` that says sign-off times SI in shift mode only is
+wrong. Timing SI at one cycle in the flow and sizing the hold cells of
+these links to the shift clock belong to the next layout pass, since any
+change of the tree stage's scripts redoes p10 from that stage.
 
 ## Release
 
