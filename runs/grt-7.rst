@@ -116,3 +116,19 @@ repairs antennas itself, so the flow now skips it (``SKIP_ANTENNA_REPAIR``).
 The stage was run again with ``make route-resume`` from its kept
 ``5_1_grt_unrepaired.odb``, which does the same repairs in a session
 without the antenna step.
+
+``make route-resume`` (14 min of loading and setup, then the repairs) read
+slightly different parasitics from the routes kept in the database:
+
+================ ========================= =========================
+after repair      first session (crashed)   route-resume
+================ ========================= =========================
+setup             -94.4 ps, 596 endpoints   -99.9 ps, 702 endpoints
+TNS               -13.10 ns                 -14.74 ns
+hold              +5.0 ps, 751 buffers      +5.0 ps, 751 buffers
+slew misses                                 205
+================ ========================= =========================
+
+Legalization moved cells by at most 20.5 um, and ``5_1_grt.odb`` was
+written at 05:35, 4 h 38 min after the build started. Detailed routing
+(route-13) began from it at once.

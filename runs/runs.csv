@@ -62,3 +62,5 @@ route-12,30645e8,detailed route of p9 with pass snapshots (stopped in pass 16),,
 place-13,5697b96,"synthesis to detailed placement (p10, empty build)",0.05,0,,,,,232603,"make route NUM_CORES=12 from an empty build: 194,697 instances at synthesis (10 min), global placement 20 min, detailed placement and repairs 16 min; setup -703.0 ps and 611 endpoints before repair, +0.05 ps and none after (place-12 -26.2 ps, 4); RTL comparison passes every register (rtl-p10)"
 cts-14,5697b96,"clock tree (p10, write queue padded)",-82.2,-10674,5.0,,,,277896,"1 h 20 min at 12 threads; 9,984 drain port and 11,543 write queue cells padded one site a side; 3,252 clock split buffers, 25,258 SI pins re-stitched, 20,406 chain-link delay cells; setup -295.7 ps and 1,420 endpoints before repair, -82.2 ps and 128 after (cts-13 -51.6, 56), 2,396 hold buffers; queue window 67 % at placement, 88 % after (p9 91.6 %), store windows 93 %; scan-link hold on placement parasitics (sign-off SDC): func +18.0/+12.5/+7.3 ps at SS/TT/FF, shift +22.2/+13.6/+7.9 ps, clk_csr to clk links +351.7/+243.7/+169.5 ps"
 rtl-p10,c1d6947,RTL comparison along p10's tree stage,,,,,,,,"signoff --only rtl on step databases: 3_place and 4_clock pass every register and SRAM input; 4_restitch (chains re-stitched by clock arrival, SI pins alone moved, every other input pin on its driver) 275 of 36,956 registers and 1 SRAM input differ, 39 RTL registers without a partner; 4_restitch with every SI pin back on its first stitch passes (make rtl-first-stitch, 1,516 s); both rtl pending rows become tool: rows"
+grt-7,8181dbe,"route stage of p10 (global route and repairs; first session crashed, redone by make route-resume)",-99.9,-14744,5.0,0,,,,"global route 0 overflow, 2,435,398 um; before repair -148.7 ps setup, -35.1 ps hold (grt-6 -108.8, -19.0); first session: -94.4 ps and 596 endpoints after repair, then signal 11 in drt::DesignCallBack::inDbPreMoveInst during legalization (the stock antenna step's router design), so SKIP_ANTENNA_REPAIR = 1; make route-resume from 5_1_grt_unrepaired.odb: -99.9 ps, 702 endpoints, 751 hold buffers, 205 slew misses; func SDC at SS on the tree database: 20 SI pins fail setup, worst -286.5 ps from scan_in[48] through 7 hold cells"
+route-13,8181dbe,detailed route of p10 (stopped in pass 6),,,,,,,,"from grt-7's 5_1_grt.odb at 12 threads with pass snapshots: 179,592, 65,038, 59,431, 24,737, 19,786, 17,688 violations after passes 0 to 5 (47.7, 48.2, 30.9, 28.1, 20.6, 18.6 min; peak 47.8 GB with swap); stopped 40 % into pass 6 by the landing; slower to converge than route-11; snapshots 0 to 5 kept, none read back"
