@@ -187,7 +187,7 @@ above and `signoff/pending` give release-1's figures.
 | placement | +0.05 ps after repair, no failing endpoint (611 before, worst -703.0 ps at the engines' `stubs_5`); 232,603 instances | place-13 |
 | clock tree | 1 h 20 min at 12 threads; setup -295.7 ps and 1,420 endpoints before repair, -82.2 ps and 128 after (p9's cts-13 -51.6 ps, 56); flow hold +5.0 ps with 2,396 hold buffers; 20,406 chain-link delay cells; the queue's densest 40 um window 67 % at placement and 88 % after the tree (p9 91.6 %) | cts-14 |
 | global route | no overflow (2,435,398 um); the first session crashed in the legalization after its repairs (signal 11 in the detailed router's move callback, raised by the stock antenna step, which the flow now skips), and `make route-resume` redid the repairs from the kept unrepaired route: setup -99.9 ps after repair, 702 endpoints (grt-6 -58.9 ps, 98); flow hold +5.0 ps with 751 hold buffers; 205 slew misses | grt-7 |
-| detailed route | stopped 40 % into pass 6 at this session's landing; 179,592 violations after pass 0 and 17,688 after pass 5 (route-11 90,757 and about 1,000), pass 0 47.7 min at 47.8 GB; snapshots of passes 0 to 5 kept for `make route-detail-resume` | route-13 |
+| detailed route | stopped 40 % into pass 6 at this session's landing; 179,592 violations after pass 0 and 17,688 after pass 5 (route-11 90,757 after pass 0 and 3,178 after pass 3), pass 0 47.7 min at 47.8 GB; snapshots of passes 0 to 5 kept for `make route-detail-resume` | route-13 |
 
 Detailed routing writes its database after each pass, and `make
 route-detail-resume` goes on from the newest one in a later session on the
