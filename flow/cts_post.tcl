@@ -26,7 +26,6 @@ set_propagated_clock [all_clocks]
 
 source $::env(DTF_FLOW_DIR)/scan_links.tcl
 dtf_csr_hold_exception
-dtf_shift_multicycle
 estimate_parasitics -placement
 # Chain-link hold cells go in first, ahead of the slew repair and one
 # legalization of both, so that setup is repaired on the placement that

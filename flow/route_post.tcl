@@ -91,6 +91,9 @@ write_db $::env(RESULTS_DIR)/5_1_grt_repaired.odb
 # this session's slow scene is not exact either: on route-7's global route
 # it read scan_in[29] at -31.5 ps, a session with the slow corner alone at
 # -41.2 ps, and one with the fast corner alone at -20.6 ps.
+# The endpoints are timed at one cycle for setup (scan_links.tcl), and a
+# buffer goes in only where the endpoint's setup slack less
+# DTF_HOLD_SETUP_RESERVE leaves room for it at DTF_HOLD_BUFFER_SLOW ps.
 dtf_csr_hold_exception_off
 # The incremental route starts before these buffers are made in odb, so that
 # it knows their nets when the legalization below moves them
@@ -101,16 +104,24 @@ set block [ord::get_db_block]
 set hold_buffer [[ord::get_db] findMaster $::env(DTF_HOLD_BUFFER)]
 set csr_ends [get_pins -of_objects [all_registers -clock clk_csr -cells] -filter "direction == input"]
 set port_buffers 0
+set port_bounded 0
 for {set round 0} {$round < $::env(DTF_GRT_PORT_HOLD_ROUNDS)} {incr round} {
     set paths [find_timing_paths -path_delay min -scenes slow -from [all_inputs] -to $csr_ends \
                    -slack_max $::env(DTF_GRT_PORT_HOLD_MARGIN) -group_path_count 1000 -endpoint_path_count 1]
     utl::info FLW 938 "Port hold round $round: [llength $paths] paths into clk_csr registers under $::env(DTF_GRT_PORT_HOLD_MARGIN) ps at the slow corner"
-    if {[llength $paths] == 0} {
-        break
-    }
+    set round_buffers 0
     foreach path $paths {
         set pin [get_property $path endpoint]
-        puts "  [get_full_name [get_property $path startpoint]] -> [get_full_name $pin] [get_property $path slack]"
+        set setup [get_property $pin slack_max]
+        if {![string is double -strict $setup]} {
+            utl::error FLW 958 "No setup slack on [get_full_name $pin]"
+        }
+        puts "  [get_full_name [get_property $path startpoint]] -> [get_full_name $pin] [get_property $path slack] (setup [format %.1f $setup])"
+        if {$setup - $::env(DTF_HOLD_SETUP_RESERVE) < $::env(DTF_HOLD_BUFFER_SLOW)} {
+            incr port_bounded
+            continue
+        }
+        incr round_buffers
         set iterm [sta::sta_to_db_pin $pin]
         set buffer [odb::dbInst_create $block $hold_buffer port_hold_$port_buffers]
         set net [odb::dbNet_create $block port_hold_${port_buffers}_net]
@@ -122,12 +133,15 @@ for {set round 0} {$round < $::env(DTF_GRT_PORT_HOLD_ROUNDS)} {incr round} {
         $buffer setPlacementStatus PLACED
         incr port_buffers
     }
+    if {$round_buffers == 0} {
+        break
+    }
 }
 if {$round == $::env(DTF_GRT_PORT_HOLD_ROUNDS)} {
     utl::warn FLW 939 "Port hold: $round rounds ran out with paths left under the margin"
 }
 dtf_csr_hold_exception
-utl::info FLW 967 "Port hold buffers: $port_buffers"
+utl::info FLW 967 "Port hold buffers: $port_buffers; $port_bounded path ends left without one by their setup slack"
 
 detailed_placement
 global_route -end_incremental \

@@ -23,9 +23,9 @@ proc dtf_csr_data_pins {} {
 # The flow's hold repair spent 40 minutes on them in cts-3 and stalled at
 # -110.8 ps. Sign-off times these paths one corner at a time. The exception
 # covers the functional paths alone. Scan links into clk_csr registers' SI
-# pins stay timed, so that their hold is repaired like every other link, with
-# up to about 150 ps too much delay at the fast corner, which the links' shift
-# setup (a 10,000 ps period) absorbs.
+# pins stay timed, so that their hold is repaired like every other link. The
+# fast corner may ask for up to about 150 ps too much delay there, so the
+# delay cells on each link are bounded by its setup slack (scan_hold.tcl).
 proc dtf_csr_hold_exception {} {
     set ::dtf_csr_hold_pins [dtf_csr_data_pins]
     set_false_path -hold -from [get_clocks clk] -to $::dtf_csr_hold_pins
@@ -40,50 +40,11 @@ proc dtf_csr_hold_exception_off {} {
     unset_path_exceptions -hold -from [get_clocks clk] -to $::dtf_csr_hold_pins
 }
 
-# Shift paths into the scan flops' SI pins are timed for setup over 9,072 ps
-# (8 cycles of clk, 4 of clk_csr), hold as at one cycle. Sign-off times them
-# in shift mode only, at the 10,000 ps shift period, and in func mode scan_en
-# is held at 0, so no functional path ends on SI; the flow's setup is still
-# the stricter. Timed at one cycle, the chain links with their hold cells
-# became the worst endpoints of p8g's setup repair (-58.1 ps on a
-# predicted[10][80] SI pin), whose moves include taking buffers out.
-# Both multipliers count periods of the capture clock (-end). A hold
-# multiplier counts launch periods by default, which on a link from a
-# clk_csr register into a clk register moved the hold edge 7 x 2,268 ps back,
-# so that no such link could miss hold in the flow.
-# With scan_en free, clk reaches the clk_csr registers through the divider's
-# gate as well, so all_registers -clock clk also lists them. They are taken
-# out of the clk set, so that each SI pin gets one pair.
-proc dtf_shift_multicycle {} {
-    set all_si [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "name == SI"]
-    if {[llength $all_si] == 0} {
-        utl::error FLW 958 "No scan flop SI pin found for the shift multicycle"
-    }
-
-    set csr_cells [all_registers -clock clk_csr -cells]
-    set csr_names [dict create]
-    foreach cell $csr_cells {
-        dict set csr_names [get_full_name $cell] 1
-    }
-    set clk_cells {}
-    foreach cell [all_registers -clock clk -cells] {
-        if {![dict exists $csr_names [get_full_name $cell]]} {
-            lappend clk_cells $cell
-        }
-    }
-
-    set total 0
-    foreach {clock cells cycles} [list clk $clk_cells 8 clk_csr $csr_cells 4] {
-        set si_pins [get_pins -of_objects $cells -filter "name == SI"]
-        if {[llength $si_pins] == 0} {
-            utl::error FLW 963 "No SI pin of a $clock register found"
-        }
-        set_multicycle_path -setup -end $cycles -to $si_pins
-        set_multicycle_path -hold -end [expr {$cycles - 1}] -to $si_pins
-        utl::info FLW 959 "Shift multicycle on [llength $si_pins] SI pins of $clock registers: setup $cycles, hold [expr {$cycles - 1}] cycles of the capture clock"
-        incr total [llength $si_pins]
-    }
-    if {$total != [llength $all_si]} {
-        utl::error FLW 964 "Shift multicycle: $total SI pins of clk and clk_csr registers against [llength $all_si] scan flops"
-    }
-}
+# Paths into the scan flops' SI pins carry no exception in the flow, so
+# they are timed at one cycle of the capture clock for setup and at the
+# launch edge for hold. Sign-off's func mode times them so too: its SDC
+# holds scan_en at 0, but the SI pin keeps its setup and hold checks, and
+# that mode is the stricter one (shift mode runs at a 10,000 ps period).
+# The chain-link delay cells (scan_hold.tcl) and the port hold buffers
+# (route_post.tcl) are therefore bounded by each SI pin's setup slack, and
+# the setup repair sees every SI pin.

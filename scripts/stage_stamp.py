@@ -55,7 +55,7 @@ STAGES = {
                    "flow/route_resume.tcl", "flow/detail_route_pre.tcl", "flow/route_detail_resume.tcl",
                    "flow/port_padding.tcl", "flow/scan_links.tcl"],
         "settings": ["*ROUTING_LAYER*", "*GLOBAL_ROUTE*", "*DETAIL*ROUTE*", "HOLD_SLACK_MARGIN", "TNS_END_PERCENT",
-                     "SKIP_LAST_GASP", "SKIP_INCREMENTAL_REPAIR", "SKIP_ANTENNA_REPAIR", "DTF_GRT_*", "DTF_PLACE_SLEW_MARGIN", "DTF_HOLD_BUFFER", "DTF_PORT_PAD", "DTF_QUEUE_PAD"],
+                     "SKIP_LAST_GASP", "SKIP_INCREMENTAL_REPAIR", "SKIP_ANTENNA_REPAIR", "DTF_GRT_*", "DTF_PLACE_SLEW_MARGIN", "DTF_HOLD_BUFFER*", "DTF_HOLD_SETUP_RESERVE", "DTF_PORT_PAD", "DTF_QUEUE_PAD"],
         "results": ["5_*"],
     },
     "eco": {

@@ -1,4 +1,4 @@
-# Hold on scan links in one mode at one corner (MEASURE_* as for session.tcl; run from the project root)
+# Hold on scan links, and setup on every SI pin, in one mode at one corner (MEASURE_* as for session.tcl; run from the project root)
 source scripts/measure/session.tcl
 
 set clk_si {}
@@ -19,3 +19,8 @@ report_checks -path_delay min -to [get_pins -of_objects [get_cells -filter "ref_
 puts "== hold, worst"
 report_worst_slack -min
 report_tns -min
+puts "== setup, every SI pin"
+report_checks -path_delay max -to [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "name == SI"] -group_path_count 5 -format end
+puts "== setup, worst"
+report_worst_slack -max
+report_tns -max

@@ -299,13 +299,18 @@ new tree stage.
 
 The stock repair after the tree is skipped. Instead `cts_post.tcl` reads the
 flow SDC again with `::clock_tree_built` set, so that the port budgets are
-counted from the built tree's mean arrival. Shift paths into SI pins get a
-setup multicycle of 8 cycles in the flow (sign-off times them only in shift
-mode, at 10 ns). Chain links short of hold then get HB3xp67 delay cells
-from `scan_hold.tcl` in batches, one for each 20 ps of each SI pin's
-fast-corner miss, because the repairer takes one endpoint at a time and
-there are thousands (about 17,000 SI pins on p8d's trees, most of them
-links without skew). Then come clock nets, slews and fanout, one
+counted from the built tree's mean arrival. Paths into SI pins carry no
+exception: the flow times them at one cycle for setup, as sign-off's func
+mode does (its SDC holds `scan_en` at 0, and SI keeps its checks), which is
+stricter than shift mode's 10 ns. Chain links short of hold then get
+HB3xp67 delay cells from `scan_hold.tcl` in batches, one for each 20 ps of
+each SI pin's fast-corner miss, because the repairer takes one endpoint at
+a time and there are thousands (about 17,000 SI pins on p8d's trees, most
+of them links without skew). A link gets no more cells than its setup
+slack less 20 ps leaves room for at 60 ps a cell (`DTF_HOLD_BUFFER_SLOW`,
+`DTF_HOLD_SETUP_RESERVE`); what that leaves short of hold goes to the
+hold repair, which keeps setup. The port hold buffers after global routing
+are bounded the same way. Then come clock nets, slews and fanout, one
 legalization of all of these, setup (without the last-gasp phase, since
 global routing repairs it again) and hold with a 5 ps margin. Placed after
 the setup repair, the link cells wrecked it in the last legalization
@@ -368,7 +373,9 @@ hold step lifts the clk to clk_csr hold exception and reads those paths at
 the slow corner, one buffer a round up to a slack of 20 ps
 (`DTF_GRT_PORT_HOLD_MARGIN`), since with both corners loaded the fast corner
 reads the slow latency up to the divider and the slow corner itself read
-`scan_in[29]` 10 ps better than a session with that corner alone. The
+`scan_in[29]` 10 ps better than a session with that corner alone. A port
+hold buffer goes in only where the endpoint's setup slack less 20 ps leaves
+room for its 60 ps at the slow corner. The
 incremental route starts before the port hold buffers are made in odb. A
 first slew pass here on the placement estimate (grt-test, 9,905 buffers)
 stopped with a segmentation fault in the global router's net update when the
@@ -401,7 +408,12 @@ own under `drt_snapshots` in the results, and `make route-detail-resume`
 goes on from the newest snapshot (`route_detail_resume.tcl`). The router
 then sees routed nets and repairs incrementally, and its pass numbers start
 again from 0. Each snapshot is a full database (438 MB in route-12), so old
-folders should be removed once the route stage has finished.
+folders should be removed once the route stage has finished. The hook also
+has the router write its report of violations after every pass
+(`5_route_drc.rpt-N` in the reports, where the stock script writes every
+fifth), with the stock script's other arguments built as it builds them,
+and `scripts/measure/drc_windows.py` counts a report by type, layer and
+window of the block.
 
 ## Post-route ECO
 
