@@ -227,8 +227,10 @@ Bench runs are named as in ``design.json`` (``test=NAME``).
        a link 7 x 2,268 ps back. Sign-off of release 1.0 found hold misses
        of up to 60.3 ps on 48 to 59 such links, in both modes.
      - serious
-     - The flow sets ``-setup -end`` and ``-hold -end`` on the SI pins by
-       capture clock (``flow/scan_links.tcl``).
+     - The flow puts no exception on the SI pins: it times them at one
+       cycle for setup and at the launch edge for hold, as sign-off's func
+       mode does, and bounds each link's hold cells by its setup slack
+       (``flow/scan_links.tcl``, ``flow/scan_hold.tcl``).
      - Sign-off hold in both modes on the next layout (not run yet).
 
 The early start was checked against every case below, with a monitor that
