@@ -435,7 +435,7 @@ Open items
   60.3 ps, so the chains that hold them shift wrong data. The RTL and flow
   that mend both have no finished layout yet: the seed write queue writes
   first while it is one seed short of full, and the flow times and repairs
-  hold on every scan link.
+  hold on every scan link and times the SI pins at one cycle for setup.
 - Around the models the register port inputs miss hold by up to 8.5 ps at
   SS and 7.9 ps at FF, which flat timing does not show, since it removes the
   reconvergence pessimism of the divider's path (section Timing at the

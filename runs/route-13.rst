@@ -33,3 +33,7 @@ write queue's padding helped its own window has not been read either.
 Snapshots ``drt_iter0.odb`` to ``drt_iter5.odb`` (about 445 MB each) are
 kept in the build folder, and ``make route-detail-resume`` goes on from the
 newest. None of them has been read back yet.
+
+The machine was replaced before the next session, and the snapshots went
+with p10's other stage results, unread. p10 is not finished; p11 follows
+it from an empty build (``runs/cts-15.rst``).

@@ -64,3 +64,5 @@ cts-14,5697b96,"clock tree (p10, write queue padded)",-82.2,-10674,5.0,,,,277896
 rtl-p10,c1d6947,RTL comparison along p10's tree stage,,,,,,,,"signoff --only rtl on step databases: 3_place and 4_clock pass every register and SRAM input; 4_restitch (chains re-stitched by clock arrival, SI pins alone moved, every other input pin on its driver) 275 of 36,956 registers and 1 SRAM input differ, 39 RTL registers without a partner; 4_restitch with every SI pin back on its first stitch passes (make rtl-first-stitch, 1,516 s); both rtl pending rows become tool: rows"
 grt-7,8181dbe,"route stage of p10 (global route and repairs; first session crashed, redone by make route-resume)",-99.9,-14744,5.0,0,,,,"global route 0 overflow, 2,435,398 um; before repair -148.7 ps setup, -35.1 ps hold (grt-6 -108.8, -19.0); first session: -94.4 ps and 596 endpoints after repair, then signal 11 in drt::DesignCallBack::inDbPreMoveInst during legalization (the stock antenna step's router design), so SKIP_ANTENNA_REPAIR = 1; make route-resume from 5_1_grt_unrepaired.odb: -99.9 ps, 702 endpoints, 751 hold buffers, 205 slew misses; func SDC at SS on the tree database: 20 SI pins fail setup, worst -286.5 ps from scan_in[48] through 7 hold cells"
 route-13,8181dbe,detailed route of p10 (stopped in pass 6),,,,,,,,"from grt-7's 5_1_grt.odb at 12 threads with pass snapshots: 179,592, 65,038, 59,431, 24,737, 19,786, 17,688 violations after passes 0 to 5 (47.7, 48.2, 30.9, 28.1, 20.6, 18.6 min; peak 47.8 GB with swap); stopped 40 % into pass 6 by the landing; slower to converge than route-11; snapshots 0 to 5 kept, none read back"
+place-14,3dd04aa,"synthesis to detailed placement (p11, empty build)",0.04,0,,,,,232012,"make synth NUM_CORES=14 then make route NUM_CORES=12 from an empty build on a replaced machine: 194,374 cells at synthesis (16 min), global placement 30 min, detailed placement and repairs 25 min (about 1.5 times p10's times); setup -555.7 ps and 1,431 endpoints before repair, +0.04 ps and none after"
+cts-15,3dd04aa,"clock tree (p11, SI timed at one cycle, link cells bounded by setup)",-85.3,-9829,-36.9,,,,275963,"2 h 50 min at 12 threads, 2 h 11 min of it in setup repair; 19,660 chain-link delay cells (6 links bounded by setup, 1 left to the hold repair); setup -281.5 ps and 1,435 endpoints before repair, -85.3 ps and 111 after; flow hold -36.9 ps at one clk_csr SI pin after 2,904 hold buffers; sign-off SDC one corner a session on 4_cts.odb, placement parasitics: hold func +17.5/+12.9/+6.9 ps, shift +22.5/+14.3/+7.5 ps, clk_csr to clk links +364.8/+252.7/+178.1 ps at SS/TT/FF; worst SI setup at SS -10.3 ps (p10 -286.5 ps); make gate-bench on 4_cts.odb passes"

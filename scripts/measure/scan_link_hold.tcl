@@ -21,6 +21,20 @@ report_worst_slack -min
 report_tns -min
 puts "== setup, every SI pin"
 report_checks -path_delay max -to [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "name == SI"] -group_path_count 5 -format end
+set si_failing 0
+set si_count 0
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "name == SI"] {
+    incr si_count
+    set slack [get_property $pin slack_max]
+    if {![string is double -strict $slack]} {
+        error "no setup slack on [get_full_name $pin]"
+    }
+    if {$slack < 0} {
+        incr si_failing
+    }
+}
+puts "SI pins failing setup: $si_failing of $si_count"
+report_checks -path_delay max -to [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "name == SI"] -group_path_count 1 -format full
 puts "== setup, worst"
 report_worst_slack -max
 report_tns -max

@@ -21,7 +21,8 @@ from `clk_csr` registers into `clk` registers fail hold by up to 60.3 ps,
 so the chains that hold them shift wrong data. On `main` the seed write
 queue writes first while it is one seed short of full (commit 12141a3), and
 the flow times and repairs hold on every scan link (commits 292dc3d and
-c313cc2). No layout of `main` has been routed to its end or signed off
+c313cc2) and times the SI pins at one cycle for setup, as sign-off's func
+mode does (commit 3dd04aa). No layout of `main` has been routed to its end or signed off
 (section Next layout).
 
 ![dtf as routed in route-9 (runs/route-9.rst), drawn by make picture](runs/route-9.png)
@@ -91,7 +92,8 @@ the third event), and `make engines3` runs every case at `NUM_ENGINES` = 3
 mutant in the write-first guard. With `write_first` tied low in a copy of
 the RTL, only `seed_burst` failed; `workload` and `overlap` passed.
 `make gate-bench` runs `seed_burst` on a netlist. The netlists of p10
-pass it from synthesis to the repaired global route, and the flow's
+pass it from synthesis to the repaired global route, as does p11's tree
+database (cts-15); no routed netlist of `main` has run it. The flow's
 synthesis of the RTL before the guard fails it with the same 105 of 128
 seeds and `SEED_DROP` at 23 (`runs/gatebench-1.rst`).
 The function checks of `make ci-function`, run in a clone of commit bbf1ab6
@@ -119,13 +121,17 @@ Open, each with its runs:
   but its routing has not finished (eco-route-3, below). Page-side
   alignment with a registered rotate select (place-10, place-11) and a
   setup cut from `scan_in` in func mode were tried on a branch that is not
-  in this repository, so p9 has neither.
+  in this repository, so p11 has neither. p11's flow times the SI pins at
+  one cycle and bounds their hold cells and the port hold buffers by setup
+  slack, so the `scan_in` misses go to the flow's setup repair.
 - **Hold** (-60.3 ps at SS, 48 to 59 endpoints, both modes). Scan links from
   `clk_csr` registers into `clk` registers' scan inputs. The flow's hold
   multicycle on the SI pins counted launch periods, so every such link read
   about 7.9 ns of hold slack in the flow and was never repaired. The flow now
-  sets both multipliers on the capture clock (`flow/scan_links.tcl`, commit
-  292dc3d); sign-off hold on a layout made with it has not been run.
+  puts no exception on the SI pins and bounds each link's hold cells by its
+  setup slack (`flow/scan_links.tcl`, `flow/scan_hold.tcl`); sign-off hold
+  on a routed layout made with it has not been run (p11's tree database,
+  section Next layout).
 - **Slew** (2,447 pins over 70 ps at SS). Repaired at placement, after the
   tree and on global-route parasitics (10,522 on route-7); the rest is the
   post-route ECO's.
@@ -171,42 +177,30 @@ Open, each with its runs:
 
 ## Next layout
 
-p10 lays out `main`'s RTL (commit 12141a3's) with the flow of commit
-5697b96, from an empty build. It replaces p9, whose stages went with the
-machine they were built on: p9 reached a global route with no overflow
-(grt-6) and a detailed route stopped in pass 23 with 130 violations
-(route-11) and again in pass 16 (route-12). Nearly all of route-11's last
-violations lay in one 40 um window over the seed write queue at 92 % cell
-area, so p10 pads every cell of the queue by one site a side in each
-legalization from the tree stage on. p10 is not signed off, and the table
-above and `signoff/pending` give release-1's figures.
+p11 lays out `main`'s RTL (commit 12141a3's) with the flow of commit
+3dd04aa, from an empty build. It replaces p10, whose tree, global route and
+detailed-route snapshots went with the machine they were built on; p10's
+detailed route had 17,688 violations after pass 5 (route-13). p11's flow
+times the SI pins at one cycle for setup, as sign-off's func mode does, and
+bounds each chain link's hold cells and each port hold buffer by the SI
+pin's setup slack (`flow/scan_links.tcl`, `flow/scan_hold.tcl`,
+`flow/route_post.tcl`). p11 is not routed in detail and not signed off,
+and the table above and `signoff/pending` give release-1's figures.
 
 | stage | result | run |
 | --- | --- | --- |
-| synthesis | 194,697 instances | place-13 |
-| placement | +0.05 ps after repair, no failing endpoint (611 before, worst -703.0 ps at the engines' `stubs_5`); 232,603 instances | place-13 |
-| clock tree | 1 h 20 min at 12 threads; setup -295.7 ps and 1,420 endpoints before repair, -82.2 ps and 128 after (p9's cts-13 -51.6 ps, 56); flow hold +5.0 ps with 2,396 hold buffers; 20,406 chain-link delay cells; the queue's densest 40 um window 67 % at placement and 88 % after the tree (p9 91.6 %) | cts-14 |
-| global route | no overflow (2,435,398 um); the first session crashed in the legalization after its repairs (signal 11 in the detailed router's move callback, raised by the stock antenna step, which the flow now skips), and `make route-resume` redid the repairs from the kept unrepaired route: setup -99.9 ps after repair, 702 endpoints (grt-6 -58.9 ps, 98); flow hold +5.0 ps with 751 hold buffers; 205 slew misses | grt-7 |
-| detailed route | stopped 40 % into pass 6 at this session's landing; 179,592 violations after pass 0 and 17,688 after pass 5 (route-11 90,757 after pass 0 and 3,178 after pass 3), pass 0 47.7 min at 47.8 GB; snapshots of passes 0 to 5 kept for `make route-detail-resume` | route-13 |
+| synthesis | 194,374 cells | place-14 |
+| placement | +0.04 ps after repair, no failing endpoint (1,431 before, worst -555.7 ps at the engines' `stubs_5`); 232,012 instances | place-14 |
+| clock tree | 2 h 50 min at 12 threads; setup -281.5 ps and 1,435 endpoints before repair, -85.3 ps and 111 after; flow hold -36.9 ps at one `clk_csr` SI pin after 2,904 hold buffers; 19,660 chain-link delay cells; 275,963 instances | cts-15 |
+| scan links, sign-off SDC on the tree database | placement parasitics on `4_cts.odb`, one mode and corner a session: hold positive at every pin in func (+17.5, +12.9, +6.9 ps at SS, TT, FF) and shift (+22.5, +14.3, +7.5 ps); `clk_csr` to `clk` links +364.8, +252.7, +178.1 ps; worst SI setup at SS -10.3 ps (p10's tree: 20 SI pins failing, worst -286.5 ps); `make gate-bench` passes `seed_burst` on its netlist | cts-15 |
+| global route | GRT_ROW | grt-8 |
+| detailed route, final, sign-off | not run | |
 
-Detailed routing writes its database after each pass, and `make
-route-detail-resume` goes on from the newest one in a later session on the
-same machine. The route needs more than five hours from its start, and the
-final stage and `make signoff` follow it, so a layout of `main` takes more
-than one session.
-
-Sign-off times the SI pins in func mode at one cycle, while the flow times
-them with the shift multicycle, so the flow's setup repair never sees them.
-On p10's tree database the func SDC at SS with placement parasitics reads
-20 SI pins failing setup, the worst -286.5 ps from `scan_in[48]` through 7
-hold cells into `u_csr_regs/g_map[19].word[28]`, then -126.6 ps on a link
-from a `clk_csr` register into a `clk` register through 6 wire buffers and
-11 hold cells (grt-7). Such links need far less hold delay in shift mode,
-where both ends are on `clk`, so the flow over-pads them. The comment in
-`flow/scan_links.tcl` that says sign-off times SI in shift mode only is
-wrong. Timing SI at one cycle in the flow and sizing the hold cells of
-these links to the shift clock belong to the next layout pass, since any
-change of the tree stage's scripts redoes p10 from that stage.
+Placement parasitics are not sign-off's. A layout of `main` from an empty
+build takes more than one working session at this machine's speed: p11
+reached the global route 4 h 15 min after synthesis started, p9's and p8o's
+detailed routes ran 4 to 5 h (route-9, route-11), and the final stage and
+`make signoff` follow them.
 
 ## Release
 
