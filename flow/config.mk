@@ -147,12 +147,13 @@ export HOLD_SLACK_MARGIN = 5
 # from these scripts.
 export DTF_HOLD_BUFFER = HB3xp67_ASAP7_75t_R
 export DTF_HOLD_STEP = 20
-# The same cell's delay at the slow corner (ps, a fanout of one with a short
-# link; the kit's Liberty gives about 50), by which the cells on a link are
-# bounded by its setup slack less the reserve (ps), SI pins being timed at
-# one cycle (flow/scan_hold.tcl). The port hold buffers after global routing
-# are bounded the same way (flow/route_post.tcl).
-export DTF_HOLD_BUFFER_SLOW = 60
+# The same cell's delay at the slow corner (ps), by which the cells on a
+# link are bounded by its setup slack less the reserve (ps), SI pins being
+# timed at one cycle (flow/scan_hold.tcl). In a string of them from a
+# scan_in port, sign-off's func SDC at SS read 86 to 94 ps a cell on p11's
+# tree (cts-15). The port hold buffers after global routing are bounded the
+# same way (flow/route_post.tcl).
+export DTF_HOLD_BUFFER_SLOW = 90
 export DTF_HOLD_SETUP_RESERVE = 20
 # Scan chains are re-stitched after the tree by a walk that looks this many
 # flops ahead in the stitched order and weighs each ps of clock rise over

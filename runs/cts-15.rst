@@ -91,7 +91,22 @@ pin.
 Setup on the SI pins, the same sessions: at SS in func mode the worst SI
 pin reads -10.3 ps (``u_engine[1].u_kalman/c00_partial_2[1][18]`` SI; p10
 had 20 SI pins failing, worst -286.5 ps from ``scan_in[48]`` through 7
-hold cells, and -126.6 ps on a ``clk_csr`` link). SI_COUNT At TT
+hold cells, and -126.6 ps on a ``clk_csr`` link). A second session at SS with the
+SI count (the script's later form) reads 4 of 36,249 SI pins failing
+setup. The worst is a chain head:
+
+.. code-block:: text
+
+   scan_in[56] (in), input external delay 567.05
+     input278/Y (BUFx2)                            32.02
+     scan_hold_2069 ... scan_hold_2074 (5 x HB3xp67) 88.36 87.33 87.71 86.72 86.18
+     u_engine[1].u_kalman/c00_partial_2[1][18]/SI                   -10.31 ps
+
+Each HB3xp67 delays 86 to 94 ps at SS here, where the bound of the tree
+stage counted 60 ps a cell (``DTF_HOLD_BUFFER_SLOW``), so a link could get
+up to half again as many cells as its setup slack had room for. The
+setting is 90 ps from commit FIXCOMMIT on, which p11 does not have: its
+global route ran with 60. At TT
 the worst SI pin has +206.7 ps, at FF +299.6 ps; the ``clk_csr`` SI pins
 read +95.1 ps at SS, +256.6 ps at TT and +324.2 ps at FF.
 Shift mode reads setup above +4,430 ps at every corner. The block's worst

@@ -307,7 +307,7 @@ HB3xp67 delay cells from `scan_hold.tcl` in batches, one for each 20 ps of
 each SI pin's fast-corner miss, because the repairer takes one endpoint at
 a time and there are thousands (about 17,000 SI pins on p8d's trees, most
 of them links without skew). A link gets no more cells than its setup
-slack less 20 ps leaves room for at 60 ps a cell (`DTF_HOLD_BUFFER_SLOW`,
+slack less 20 ps leaves room for at 90 ps a cell (`DTF_HOLD_BUFFER_SLOW`,
 `DTF_HOLD_SETUP_RESERVE`); what that leaves short of hold goes to the
 hold repair, which keeps setup. The port hold buffers after global routing
 are bounded the same way. Then come clock nets, slews and fanout, one
@@ -375,7 +375,7 @@ the slow corner, one buffer a round up to a slack of 20 ps
 reads the slow latency up to the divider and the slow corner itself read
 `scan_in[29]` 10 ps better than a session with that corner alone. A port
 hold buffer goes in only where the endpoint's setup slack less 20 ps leaves
-room for its 60 ps at the slow corner. The
+room for its 90 ps at the slow corner. The
 incremental route starts before the port hold buffers are made in odb. A
 first slew pass here on the placement estimate (grt-test, 9,905 buffers)
 stopped with a segmentation fault in the global router's net update when the
