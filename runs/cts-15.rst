@@ -105,7 +105,7 @@ setup. The worst is a chain head:
 Each HB3xp67 delays 86 to 94 ps at SS here, where the bound of the tree
 stage counted 60 ps a cell (``DTF_HOLD_BUFFER_SLOW``), so a link could get
 up to half again as many cells as its setup slack had room for. The
-setting is 90 ps from commit FIXCOMMIT on, which p11 does not have: its
+setting is 90 ps from commit a03ce3d on, which p11 does not have: its
 global route ran with 60. At TT
 the worst SI pin has +206.7 ps, at FF +299.6 ps; the ``clk_csr`` SI pins
 read +95.1 ps at SS, +256.6 ps at TT and +324.2 ps at FF.
