@@ -184,7 +184,10 @@ detailed route had 17,688 violations after pass 5 (route-13). p11's flow
 times the SI pins at one cycle for setup, as sign-off's func mode does, and
 bounds each chain link's hold cells and each port hold buffer by the SI
 pin's setup slack (`flow/scan_links.tcl`, `flow/scan_hold.tcl`,
-`flow/route_post.tcl`). p11 is not routed in detail and not signed off,
+`flow/route_post.tcl`). `main` has counted 90 ps a hold cell in that
+bound since commit a03ce3d, where p11 counted 60 (cts-15 found 4 SI pins
+failing setup at SS on its tree, worst -10.3 ps, with 86 to 94 ps a cell).
+p11 is not routed in detail and not signed off,
 and the table above and `signoff/pending` give release-1's figures.
 
 | stage | result | run |
