@@ -5,7 +5,7 @@ The machine that held p10's stage results was replaced between sessions,
 so p10's tree, global route and detailed-route snapshots are gone, and
 p10 will not be finished. p11 starts from an empty build with commit
 12141a3's RTL and the flow of commit 3dd04aa, which changes the tree and
-route stages in one way against p10's flow:
+route stages in these ways against p10's flow:
 
 - SI pins carry no exception in the flow. They are timed at one cycle for
   setup and at the launch edge for hold, as sign-off's func mode times
@@ -56,8 +56,11 @@ instances                    275,963            277,896
 =========================== ================== ==================
 
 The flow's hold repair stopped at -36.9 ps on
-``u_csr_regs/g_map[17].word[25]`` SI, a ``clk_csr`` register whose setup
-slack is what the repair may not spend. The flow session holds both
+``u_csr_regs/g_map[17].word[25]`` SI, a ``clk_csr`` register fed from
+``scan_in[50]`` through 3 hold cells. Its setup slack at SS is +95.1 ps
+(below), less than one more cell at SS; that this is what stopped the
+repair, which does not trade setup for hold, was reasoned from the
+figures and not read from the repair's own log. The flow session holds both
 corners, where the fast corner reads the slow corner's latency up to the
 ``clk_csr`` divider; sign-off's SDC one corner a session reads the same
 pin with positive hold at every corner (below).
@@ -126,4 +129,11 @@ been run.
 Global route (grt-8)
 --------------------
 
-GRT_TEXT
+The route stage started at 19:43 from ``4_cts.odb``. Global routing ended
+with no overflow on any layer (2,365,867 um, 267,556 nets, 9 min 11 s; p10
+2,435,398 um), M2 at 43.6 % of its resource and M3 at 34.4 %. On the flow
+SDC before the repairs setup read -65.1 ps (TNS -8.51 ns) and hold
+-27.3 ps, with 1,124 slew misses (p10's grt-7 -148.7 ps and -35.1 ps). The
+slew, setup and hold repairs were still running when the session landed
+(GRT_STATE), so the stage wrote no ``5_1_grt.odb`` and no detailed
+route of p11 has run; the session's stop ends the run.
