@@ -126,6 +126,12 @@ three threads): the case's ten events end with every seed processed (events
 netlist of p11 carries the write-first guard; the routed netlist has not
 been run.
 
+.. image:: cts-15.png
+
+``4_cts.odb`` drawn by ``make picture`` (colours as in the README's
+picture: engines red and salmon, stub binner and pending store blue, seed
+buffer green, track merger purple, registers orange, clock tree white).
+
 Global route (grt-8)
 --------------------
 
