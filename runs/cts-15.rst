@@ -139,7 +139,10 @@ The route stage started at 19:43 from ``4_cts.odb``. Global routing ended
 with no overflow on any layer (2,365,867 um, 267,556 nets, 9 min 11 s; p10
 2,435,398 um), M2 at 43.6 % of its resource and M3 at 34.4 %. On the flow
 SDC before the repairs setup read -65.1 ps (TNS -8.51 ns) and hold
--27.3 ps, with 1,124 slew misses (p10's grt-7 -148.7 ps and -35.1 ps). The
-slew, setup and hold repairs were still running when the session landed
-(GRT_STATE), so the stage wrote no ``5_1_grt.odb`` and no detailed
+-27.3 ps, with 1,124 slew misses (p10's grt-7 -148.7 ps and -35.1 ps).
+The slew repair, with the nets of the paths under 10 ps of setup slack held
+(4,749 nets), took setup to -166.1 ps and TNS to -12.90 ns; the setup
+repair then took 5 % of 765 failing endpoints and had reached -51.7 ps (TNS -10.49 ns) at its 55th iteration at 21:03
+when the session landed, with the hold repair and the port hold step still
+to come, so the stage wrote no ``5_1_grt.odb`` and no detailed
 route of p11 has run; the session's stop ends the run.

@@ -196,7 +196,7 @@ and the table above and `signoff/pending` give release-1's figures.
 | placement | +0.04 ps after repair, no failing endpoint (1,431 before, worst -555.7 ps at the engines' `stubs_5`); 232,012 instances | place-14 |
 | clock tree | 2 h 50 min at 12 threads; setup -281.5 ps and 1,435 endpoints before repair, -85.3 ps and 111 after; flow hold -36.9 ps at one `clk_csr` SI pin after 2,904 hold buffers; 19,660 chain-link delay cells; 275,963 instances | cts-15 |
 | scan links, sign-off SDC on the tree database | placement parasitics on `4_cts.odb`, one mode and corner a session: hold positive at every pin in func (+17.5, +12.9, +6.9 ps at SS, TT, FF) and shift (+22.5, +14.3, +7.5 ps); `clk_csr` to `clk` links +364.8, +252.7, +178.1 ps; worst SI setup at SS -10.3 ps (p10's tree: 20 SI pins failing, worst -286.5 ps); `make gate-bench` passes `seed_burst` on its netlist | cts-15 |
-| global route | no overflow (2,365,867 um); before repair setup -65.1 ps and hold -27.3 ps on the flow SDC (p10 -148.7 and -35.1 ps); the repairs had not finished when the session stopped | grt-8 |
+| global route | no overflow (2,365,867 um); before repair setup -65.1 ps and hold -27.3 ps on the flow SDC (p10 -148.7 and -35.1 ps); the slew repair took setup to -166.1 ps, and the setup repair had reached -51.7 ps when the session stopped, before the hold repair | grt-8 |
 | detailed route, final, sign-off | not run | |
 
 Placement parasitics are not sign-off's. A layout of `main` from an empty
