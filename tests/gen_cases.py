@@ -1465,6 +1465,21 @@ def run_axi():
         run.write(time, A["MAP0"] + 4 * word, (0x9E3779B9 * (word + 1)) & 0xFFFFFFFF)
     for word in range(32):
         run.read(time, A["MAP0"] + 4 * word)
+
+    # Byte addresses whose bits 1:0 are not zero are not in the register map
+    # (interface, section Register map): a write gets SLVERR and changes
+    # nothing, a read gets SLVERR and zero. Each write carries the complement
+    # of the word at the address with bits 1:0 cleared, and that word is read
+    # back after, so a decode that lets one through shows in the response and
+    # in the word. Offsets 1, 2 and 3 each have a bit of 1:0 the others lack.
+    stored = {A["SCRATCH"]: 0x0, A["RADIUS3"]: registers[A["RADIUS3"]].reset}
+    for word in range(32):
+        stored[A["MAP0"] + 4 * word] = (0x9E3779B9 * (word + 1)) & 0xFFFFFFFF
+    for word_address in (A["MAP0"], A["MAP0"] + 4 * 9, A["MAP0"] + 4 * 31, A["SCRATCH"], A["RADIUS3"]):
+        for offset in (1, 2, 3):
+            run.write(time, word_address + offset, ~stored[word_address] & 0xFFFFFFFF)
+            run.read(time, word_address + offset)
+        run.read(time, word_address)
     run.read_counters(time)
     return run.build()
 
