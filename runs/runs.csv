@@ -67,3 +67,4 @@ route-13,8181dbe,detailed route of p10 (stopped in pass 6),,,,,,,,"from grt-7's 
 place-14,3dd04aa,"synthesis to detailed placement (p11, empty build)",0.04,0,,,,,232012,"make synth NUM_CORES=14 then make route NUM_CORES=12 from an empty build on a replaced machine: 194,374 cells at synthesis (16 min), global placement 30 min, detailed placement and repairs 25 min (about 1.5 times p10's times); setup -555.7 ps and 1,431 endpoints before repair, +0.04 ps and none after"
 cts-15,3dd04aa,"clock tree (p11, SI timed at one cycle, link cells bounded by setup)",-85.3,-9829,-36.9,,,,275963,"2 h 50 min at 12 threads, 2 h 11 min of it in setup repair; 19,660 chain-link delay cells (6 links bounded by setup, 1 left to the hold repair); setup -281.5 ps and 1,435 endpoints before repair, -85.3 ps and 111 after; flow hold -36.9 ps at one clk_csr SI pin after 2,904 hold buffers; sign-off SDC one corner a session on 4_cts.odb, placement parasitics: hold func +17.5/+12.9/+6.9 ps, shift +22.5/+14.3/+7.5 ps, clk_csr to clk links +364.8/+252.7/+178.1 ps at SS/TT/FF; worst SI setup at SS -10.3 ps (p10 -286.5 ps); make gate-bench on 4_cts.odb passes"
 grt-8,3dd04aa,"route stage of p11 (global route; repairs not finished)",-65.1,-8511,-27.3,0,,,,"make route NUM_CORES=12 from cts-15's 4_cts.odb at 19:43: global route 0 overflow, 2,365,867 um, 267,556 nets (9 min 11 s); figures before repair on the flow SDC (p10's grt-7 -148.7 ps setup, -35.1 ps hold); 1,124 slew misses; slew repair to -166.1 ps, setup repair at -51.7 ps (TNS -10.49 ns) in its 55th iteration at 21:03, hold repair not reached; the repairs were still running when the session stopped, so no 5_1_grt.odb and no detailed route"
+mutants-2,bc7a1d2,register map decode fault,,,,,,,,"write_address[1:1] for [1:0] in the map write decode passed every test at 04eba96; axi case now writes and reads offsets 1 to 3 past MAP0, MAP9, MAP31, SCRATCH, RADIUS3 and reads each word back: fails on the write fault (bresp 0 at 0x101) and on the read-decode fault (rresp 0 at 0x101), passes on the RTL; make ci in a clone passed in 67 min 34 s; bench 15 of 15, lines 99.85 %, branches 99.01 %, mutants 30/30 and 20/20"

@@ -96,10 +96,10 @@ pass it from synthesis to the repaired global route, as does p11's tree
 database (cts-15); no routed netlist of `main` has run it. The flow's
 synthesis of the RTL before the guard fails it with the same 105 of 128
 seeds and `SEED_DROP` at 23 (`runs/gatebench-1.rst`).
-The function checks of `make ci-function`, run in a clone of commit bbf1ab6
+The function checks of `make ci`, run in a clone of commit bc7a1d2
 (where the lock has no `../shared` to compare and reads not applicable),
-give bench 15 of 15, lines 99.85 %, branches 98.76 %, mutants 30 of 30 and
-20 of 20 in control logic.
+give bench 15 of 15, lines 99.85 %, branches 99.01 %, mutants 30 of 30 and
+20 of 20 in control logic (`runs/mutants-2.rst`).
 
 The mutation check passes at its default draw, but two other draws (seeds 3
 and 4) failed its bar with 22 and 24 of 30 on that bench. The survivors sat
@@ -109,6 +109,13 @@ seed 2 then reads 29 of 30 and 19 of 20 (28 and 16 before), seed 3 29 of
 30 and 19 of 20, seed 4 27 of 30 and 20 of 20, and the default draw 30 of
 30 and 20 of 20. Seven survivors are left over those draws, two of them in the stub drop count's carry register, which only a
 word lost to a full store reaches. Each still needs a better test.
+
+A one-line fault in the register map's write decode, address bit 1
+compared alone, so that a map address with bit 0 set wrote the map word
+below it, passed every test. The `axi` case now writes and reads byte
+offsets 1 to 3 past five registers and reads each word back; it fails on
+that fault and on the same fault in the read decode, and passes on the RTL
+(`runs/mutants-2.rst`, no RTL change).
 
 Open, each with its runs:
 
