@@ -1,0 +1,112 @@
+p12: main's RTL and flow from a placement to detailed routing (place-15, cts-16, grt-9, route-14)
+==================================================================================================
+
+p11's tree database (cts-15) was gone when this session started, with the
+rest of its build. p12 lays out commit 12141a3's RTL, which ``main`` still
+holds (no change under ``rtl/``, ``design.json`` or ``constraints/`` since),
+with ``main``'s flow: the flow of commit 3dd04aa with 90 ps a hold cell in
+the setup bound of the chain-link and port hold cells (commit a03ce3d), where
+p11 counted 60.
+
+Synthesis and placement (place-15)
+----------------------------------
+
+The placement is the one that ``make ci`` made in a clone of commit bc7a1d2
+(mutants-2), whose flow and RTL equal ``main``'s at commit c7e56e2: CI's
+``ci-place`` target is the flow's own ``make place``, at its default of 8
+threads. Its ``build/flow`` was copied into this session's build, and
+``make cts`` found the stage stamps of synthesis, floorplan and placement
+equal and went on from ``3_place.odb``.
+
+- Synthesis: 194,633 cells (8 min 35 s; p11 194,374).
+- Global placement 19 min 17 s, detailed placement and its repairs
+  17 min 22 s (p11 30 and 25 min at 12 threads on a slower machine).
+- Setup repair at placement from -589.6 ps over 406 endpoints (the engines'
+  ``stubs_5``) to +0.8 ps with none failing (p11 +0.04 ps).
+- ``make gate-bench`` with ``seed_burst`` and ``axi`` on ``3_place.odb``:
+  2 of 2 passed (build 436 s, runs 9.5 s, peak 3.5 GB).
+
+Clock tree (cts-16)
+-------------------
+
+``make cts NUM_CORES=12`` took 1 h 2 min (p11 2 h 50 min, p10 1 h 20 min),
+1 h 0 min of it in ``flow/cts_post.tcl``.
+
+========================== ===================== =====================
+after the tree             p12 (cts-16)          p11 (cts-15)
+========================== ===================== =====================
+SI pins re-stitched        25,227                25,258 (p10)
+chain-link delay cells     19,256 (49 links      19,660 (6 links
+                           bounded by setup, 0   bounded, 1 with no
+                           with no cell)         cell)
+slew repair                12,653 buffers in     
+                           3,699 nets, 556
+                           resized
+setup before repair        -196.1 ps, 1,074      -281.5 ps, 1,435
+setup after repair         -65.4 ps, 47          -85.3 ps, 111
+                           (-68.4 ps at the
+                           stage's end)
+hold (flow SDC)            +4.8 ps after 2,507   -36.9 ps after 2,904
+                           hold buffers          hold buffers
+========================== ===================== =====================
+
+The bound cut the cells of more links than p11's (49 against 6) because
+each cell now counts 90 ps. The flow's hold repair met its margin at every
+endpoint, where p11's stopped at -36.9 ps on one ``clk_csr`` SI pin.
+
+The tree step placed the SRAM clock pins by arrival; stub memories 0 and 1
+read -62.7 and -67.8 ps of read slack at the arrival they were given
+(``FLW-0956``), the others between +22.0 and +367.5 ps.
+
+Global route and its repairs (grt-9)
+------------------------------------
+
+``make route NUM_CORES=12`` from ``4_cts.odb`` at 15:49. Pin access took
+6 min 44 s and global routing 3 min 31 s, with no overflow on any layer
+(2,389,808 um, 268,400 nets; M2 44.1 %, M3 35.0 %, M4 29.3 % of their
+resource).
+
+=========================== ============ =========== ======== ==========
+flow SDC, global-route      setup        setup TNS   hold     slew
+parasitics                                                    misses
+=========================== ============ =========== ======== ==========
+before repair               -92.85 ps    -4.34 ns    -9.47 ps 1,230
+after the slew repair       -92.85 ps    -7.86 ns    -9.47 ps 190
+after the setup repair      -70.54 ps    -1.24 ns    -27.39 ps 217
+after the hold repair       -70.54 ps    -1.24 ns    +5.02 ps 217
+=========================== ============ =========== ======== ==========
+
+- The slew repair held the 4,086 nets of the paths under 10 ps of setup
+  slack, inserted 870 buffers in 877 nets and resized 747 cells. Unlike
+  p11's (-65.1 to -166.1 ps), it left the worst setup slack where it was.
+- The setup repair took 5 % of 543 failing endpoints and stopped at
+  -70.54 ps on ``u_engine[0].u_kalman/stubs_5[4]`` (75 endpoints failing),
+  with 1,166 cells resized (1,160 of them to another Vt), 14 buffers
+  inserted and 6 removed; it stood at -70.54 ps from its 50th iteration on.
+- The hold repair put in 401 hold buffers. The port hold step found no
+  path into a ``clk_csr`` register under 20 ps at the slow corner, so it
+  added no buffer.
+- The stage's repairs took 33 min 34 s (p11's had not finished after
+  1 h 20 min).
+
+The session wrote ``5_1_grt.odb`` and ``5_1_grt.sdc`` and then stopped with
+a segmentation fault in the detailed router's destructor as OpenROAD
+exited (``drt::TritonRoute::~TritonRoute``), so the stock makefile took the
+step as failed. The database had been written in full before the exit, and
+``make route-detail NUM_CORES=12`` routed it in detail from 16:35.
+
+Detailed route (route-14)
+-------------------------
+
+Pin access, track assignment and the first pass of ``make route-detail``,
+with the router writing its database after each pass into
+``drt_snapshots/``:
+
+====== ============ ========= =============== ==============
+pass   violations   minutes   peak memory     route-9 (p8o)
+====== ============ ========= =============== ==============
+0      124,933      33.7      47.8 GB         116,357, 33.7
+====== ============ ========= =============== ==============
+
+The first pass took as long as route-9's on its machine; the router ran on
+when this record was written.

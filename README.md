@@ -93,7 +93,8 @@ mutant in the write-first guard. With `write_first` tied low in a copy of
 the RTL, only `seed_burst` failed; `workload` and `overlap` passed.
 `make gate-bench` runs `seed_burst` on a netlist. The netlists of p10
 pass it from synthesis to the repaired global route, as does p11's tree
-database (cts-15); no routed netlist of `main` has run it. The flow's
+database (cts-15), and p12's placed database passes it and `axi`
+(place-15); no routed netlist of `main` has run it. The flow's
 synthesis of the RTL before the guard fails it with the same 105 of 128
 seeds and `SEED_DROP` at 23 (`runs/gatebench-1.rst`).
 The function checks of `make ci`, run in a clone of commit bc7a1d2
@@ -128,7 +129,7 @@ Open, each with its runs:
   but its routing has not finished (eco-route-3, below). Page-side
   alignment with a registered rotate select (place-10, place-11) and a
   setup cut from `scan_in` in func mode were tried on a branch that is not
-  in this repository, so p11 has neither. p11's flow times the SI pins at
+  in this repository, so `main` has neither. `main`'s flow times the SI pins at
   one cycle and bounds their hold cells and the port hold buffers by setup
   slack, so the `scan_in` misses go to the flow's setup repair.
 - **Hold** (-60.3 ps at SS, 48 to 59 endpoints, both modes). Scan links from
@@ -137,8 +138,7 @@ Open, each with its runs:
   about 7.9 ns of hold slack in the flow and was never repaired. The flow now
   puts no exception on the SI pins and bounds each link's hold cells by its
   setup slack (`flow/scan_links.tcl`, `flow/scan_hold.tcl`); sign-off hold
-  on a routed layout made with it has not been run (p11's tree database,
-  section Next layout).
+  on a routed layout made with it has not been run (section Next layout).
 - **Slew** (2,447 pins over 70 ps at SS). Repaired at placement, after the
   tree and on global-route parasitics (10,522 on route-7); the rest is the
   post-route ECO's.
@@ -149,14 +149,17 @@ Open, each with its runs:
   largest size (eco-p8o).
 - **Trunk layers**, **port register skew** and **end-of-life setup**: the
   project's checks, with figures in the table above.
-- **RTL comparison**: 1,335 registers not shown equal on release-1. On
-  p10 the tree stage's database passes after the clock edits and fails once
-  the chains are re-stitched by clock arrival, a step that moves SI pins
-  alone. With every SI pin put back on its first stitch the same database
-  passes again (rtl-p10, `make rtl-first-stitch`). The comparison holds
-  `scan_en` at 0, where SI is not selected, so the pending rows give this as
-  a fault of the check (`tool:`), with the first-stitch run standing in.
-  Release-1's netlist has not been run that way.
+- **RTL comparison**: 1,335 registers not shown equal on release-1. With
+  signoff 1.6d the comparison passes on the synthesized netlist and on the
+  floorplan database, whose flops are swapped for scan flops, and fails from
+  the step that stitches the chains on (274 to 275 registers), although it
+  holds `scan_en` at 0, where SI is not selected; the chains re-stitched by
+  clock arrival give 821 (rtl-p12). The pending rows give this as a fault
+  of the check (`tool:`). The copy with every SI pin on its first stitch
+  (`make rtl-first-stitch`), which passed on p10 with an earlier version
+  (rtl-p10), fails now with 275, so it no longer stands in; the comparison
+  of the synthesized netlist and sign-off's `equiv` from the final netlist
+  to it do. Release-1's netlist has not been run that way.
 - **Event time** (566 against 396 cycles, about 573 at worst). An event
   that closes early in its slot starts one cycle after the previous event's
   `track_last`, so its time is the previous event's time from its lasts
@@ -184,33 +187,33 @@ Open, each with its runs:
 
 ## Next layout
 
-p11 lays out `main`'s RTL (commit 12141a3's) with the flow of commit
-3dd04aa, from an empty build. It replaces p10, whose tree, global route and
-detailed-route snapshots went with the machine they were built on; p10's
-detailed route had 17,688 violations after pass 5 (route-13). p11's flow
-times the SI pins at one cycle for setup, as sign-off's func mode does, and
-bounds each chain link's hold cells and each port hold buffer by the SI
-pin's setup slack (`flow/scan_links.tcl`, `flow/scan_hold.tcl`,
-`flow/route_post.tcl`). `main` has counted 90 ps a hold cell in that
-bound since commit a03ce3d, where p11 counted 60 (cts-15 found 4 SI pins
-failing setup at SS on its tree, worst -10.3 ps, with 86 to 94 ps a cell).
-p11 is not routed in detail and not signed off,
+p12 lays out `main`'s RTL (commit 12141a3's; nothing under `rtl/`,
+`design.json` or `constraints/` has changed since) with `main`'s flow,
+which times the SI pins at one cycle for setup, as sign-off's func mode
+does, and bounds each chain link's hold cells and each port hold buffer by
+the SI pin's setup slack at 90 ps a cell (`flow/scan_links.tcl`,
+`flow/scan_hold.tcl`, `flow/route_post.tcl`). Its placement is the one that
+`make ci` made in a clone of commit bc7a1d2, whose flow and RTL equal
+`main`'s; the stage stamps matched, so the tree stage went on from it
+(`runs/p12.rst`). It replaces p11, whose build was gone with its tree
+database (cts-15). p12 is not routed in detail and not signed off,
 and the table above and `signoff/pending` give release-1's figures.
 
 | stage | result | run |
 | --- | --- | --- |
-| synthesis | 194,374 cells | place-14 |
-| placement | +0.04 ps after repair, no failing endpoint (1,431 before, worst -555.7 ps at the engines' `stubs_5`); 232,012 instances | place-14 |
-| clock tree | 2 h 50 min at 12 threads; setup -281.5 ps and 1,435 endpoints before repair, -85.3 ps and 111 after; flow hold -36.9 ps at one `clk_csr` SI pin after 2,904 hold buffers; 19,660 chain-link delay cells; 275,963 instances | cts-15 |
-| scan links, sign-off SDC on the tree database | placement parasitics on `4_cts.odb`, one mode and corner a session: hold positive at every pin in func (+17.5, +12.9, +6.9 ps at SS, TT, FF) and shift (+22.5, +14.3, +7.5 ps); `clk_csr` to `clk` links +364.8, +252.7, +178.1 ps; worst SI setup at SS -10.3 ps (p10's tree: 20 SI pins failing, worst -286.5 ps); `make gate-bench` passes `seed_burst` on its netlist | cts-15 |
-| global route | no overflow (2,365,867 um); before repair setup -65.1 ps and hold -27.3 ps on the flow SDC (p10 -148.7 and -35.1 ps); the slew repair took setup to -166.1 ps, and the setup repair had reached -51.7 ps when the session stopped, before the hold repair | grt-8 |
-| detailed route, final, sign-off | not run | |
+| synthesis | 194,633 cells | place-15 |
+| placement | +0.8 ps after repair, no failing endpoint (406 before, worst -589.6 ps at the engines' `stubs_5`); `make gate-bench` passes `seed_burst` and `axi` on `3_place.odb` | place-15 |
+| clock tree | 1 h 2 min at 12 threads; setup -196.1 ps and 1,074 endpoints before repair, -68.4 ps after (47 endpoints at the repair's end); flow hold +4.8 ps after 2,507 hold buffers; 19,256 chain-link delay cells, 49 links bounded by setup slack, none left without a cell | cts-16 |
+| global route | no overflow (2,389,808 um); on the flow SDC setup -92.85 ps before repair, -70.54 ps after (75 endpoints, worst `u_engine[0].u_kalman/stubs_5[4]`), hold -9.47 ps before and +5.02 ps after 401 hold buffers; no port hold buffer needed; 217 slew misses left | grt-9 |
+| detailed route | running from 16:35 at 12 threads; first pass 124,933 violations in 33.7 min (route-9 116,357) | route-14 |
+| final, sign-off | not run | |
 
-Placement parasitics are not sign-off's. A layout of `main` from an empty
-build takes more than one working session at this machine's speed: p11
-reached the global route 4 h 15 min after synthesis started, p9's and p8o's
-detailed routes ran 4 to 5 h (route-9, route-11), and the final stage and
-`make signoff` follow them.
+Placement and global-route parasitics are not sign-off's, and the flow SDC
+is not sign-off's SDC. A layout of `main` takes more than one working
+session at this machine's speed: from a placement, the tree stage took
+1 h 2 min and the route stage's global route and repairs 45 min, and the
+detailed routes of p8o and p9 ran 4 to 5 h (route-9, route-11); the final
+stage and `make signoff` follow them.
 
 ## Release
 
@@ -274,7 +277,7 @@ and Icarus Verilog.
 | `make fourstate` | the four-state reset simulation in Icarus |
 | `make engines3` | every bench case at `NUM_ENGINES` = 3, in Verilator outside sign-off |
 | `make gate-bench` | the testbench's `seed_burst` case, or those of `GATE_BENCH_CASES`, on a gate-level netlist (`NETLIST=` a netlist or database); not in CI |
-| `make rtl-first-stitch` | `signoff run --only rtl` on a copy of `STITCH_DB` with every SI pin on its first stitch (`scripts/rtl_stitch`) |
+| `make rtl-first-stitch` | `signoff run --only rtl` on a copy of `STITCH_DB` with every SI pin on its first stitch (`scripts/rtl_stitch`); with signoff 1.6d it fails as the stitched databases do (rtl-p12) |
 | `make engines3-sweep` | the write queue's three-event case with the second burst 0 to 40 cycles before its slot end, at two and three engines, into `scripts/engines3/sweep.txt` (`SWEEP_OLD_RTL=` an older RTL folder for its seeds-lost columns) |
 | `make eol-report` | end-of-life setup at SS with OCV and aging, every mode, by clock and path group, into `build/reports/eol_timing.rpt` (`FINAL_DB=`, `FINAL_SPEF=`) |
 | `make clock-report` | clock wire by layer, trunk and leaf nets apart, into `build/reports/clock_routing.rpt` (`FINAL_DB=`) |
