@@ -95,6 +95,46 @@ exited (``drt::TritonRoute::~TritonRoute``), so the stock makefile took the
 step as failed. The database had been written in full before the exit, and
 ``make route-detail NUM_CORES=12`` routed it in detail from 16:35.
 
+Sign-off SDC on the global route (grt-9)
+----------------------------------------
+
+``scripts/measure/scan_link_hold.tcl`` on ``5_1_grt.odb``: the sign-off SDC
+of one mode at one corner, propagated clocks, placement parasitics
+(``MEASURE_SPEF`` empty), one thread a session, 2 to 3 min and 3.2 to
+3.7 GB each:
+
+============ ============ ============== ============== ==============
+mode, corner worst hold   worst SI of    worst SI of    links from
+             at any pin   a ``clk``      a ``clk_csr``  ``clk_csr``
+                          register       register       into ``clk``
+============ ============ ============== ============== ==============
+func, SS     +14.8 ps     +14.8 ps       +21.6 ps       +330.9 ps
+func, TT     +12.7 ps     +12.7 ps       +13.2 ps       +234.5 ps
+func, FF     +6.2 ps      +7.3 ps        +7.6 ps        +167.2 ps
+shift, SS    +19.4 ps     +21.5 ps       (one clock)    (one clock)
+shift, TT    +13.8 ps     +13.8 ps
+shift, FF    +6.2 ps      +7.6 ps
+============ ============ ============== ============== ==============
+
+In shift mode every register runs on ``clk``, so the ``clk_csr`` columns
+have no path of their own there. No SI pin fails setup at any corner in
+either mode (0 of 36,249; cts-15 had 4 at SS). Setup in func mode reads
+-56.4 ps at SS (TNS -0.41 ns), +130.0 ps at TT and +182.0 ps at FF.
+
+At SS in func mode 18 endpoints fail (the same SDC and parasitics, with
+``report_checks`` and ``find_timing_paths`` in a session of
+``scripts/measure/session.tcl``): 8 are the pending store's
+``elder_memory`` (-44.5 to -20.9 ps), 5 its ``port_page`` (-19.4 to
+-1.9 ps), 3 engine 0's ``stubs_5`` (-56.4, -45.3, -19.0 ps), and one each
+a store memory's ``addr`` and ``data``. The worst path runs from
+``u_engine[0].u_kalman/read_layer_4[1]`` through an inverter and 9
+buffers to a select (AO22x2 driving 36.7 fF, 127 ps of slew), then 19
+repeaters and an AO221, 661 ps from the select's output to
+``stubs_5[3]``; its capture clock
+arrives 65.0 ps before its launch clock (383.6 against 448.6 ps). The
+register sits far from the select that feeds it, and the tree clocks it
+early. Neither has been changed.
+
 Detailed route (route-14)
 -------------------------
 
