@@ -135,6 +135,13 @@ arrives 65.0 ps before its launch clock (383.6 against 448.6 ps). The
 register sits far from the select that feeds it, and the tree clocks it
 early. Neither has been changed.
 
+``make gate-bench`` with ``seed_burst`` and ``axi`` on ``5_1_grt.odb``,
+the netlist that the detailed route routes: 2 of 2 passed (build 540 s,
+runs 9.0 s, peak 3.8 GB). The netlist of the routed database has not been
+run itself; the detailed router and the final stage's fill, as the flow
+runs them, add no logic cell, which was reasoned from the flow's scripts and
+not compared.
+
 Detailed route (route-14)
 -------------------------
 

@@ -70,5 +70,5 @@ grt-8,3dd04aa,"route stage of p11 (global route; repairs not finished)",-65.1,-8
 mutants-2,bc7a1d2,register map decode fault,,,,,,,,"write_address[1:1] for [1:0] in the map write decode passed every test at 04eba96; axi case now writes and reads offsets 1 to 3 past MAP0, MAP9, MAP31, SCRATCH, RADIUS3 and reads each word back: fails on the write fault (bresp 0 at 0x101) and on the read-decode fault (rresp 0 at 0x101), passes on the RTL; make ci in a clone passed in 67 min 34 s; bench 15 of 15, lines 99.85 %, branches 99.01 %, mutants 30/30 and 20/20"
 place-15,bc7a1d2,"synthesis to detailed placement (p12, make ci's placement)",0.8,0,,,,,,"ci-place of make ci in a clone of bc7a1d2 (flow and RTL equal to c7e56e2), 8 threads: 194,633 cells at synthesis (8 min 35 s), global placement 19 min, detailed placement and repairs 17 min; setup repair from -589.6 ps over 406 endpoints to +0.8 ps; copied into the session's build, stamps matched; make gate-bench seed_burst and axi on 3_place.odb: 2 of 2 passed"
 cts-16,c7e56e2,"clock tree (p12, 90 ps a hold cell in the setup bound)",-68.4,,4.8,,,,,"make cts NUM_CORES=12 from place-15: 1 h 2 min; 25,227 SI pins re-stitched; 19,256 chain-link delay cells, 49 links bounded by setup, none without a cell; slew repair 12,653 buffers; setup -196.1 ps and 1,074 endpoints before repair, -65.4 ps and 47 after, -68.4 ps at the stage's end; flow hold +4.8 ps after 2,507 hold buffers (p11 -36.9 ps)"
-grt-9,c7e56e2,"route stage of p12 (global route and repairs)",-70.5,-1238,5.0,0,,,,"make route NUM_CORES=12 from cts-16 at 15:49: pin access 6 min 44 s, global route 3 min 31 s, 0 overflow, 2,389,808 um, 268,400 nets; flow SDC before repair -92.85 ps setup, -9.47 ps hold, 1,230 slew misses; slew repair (4,086 nets held) 870 buffers, setup unchanged, TNS -4.34 to -7.86 ns; setup repair to -70.54 ps at u_engine[0].u_kalman/stubs_5[4], 75 endpoints; hold repair 401 buffers to +5.02 ps; 0 port hold buffers; repairs 33 min 34 s; 5_1_grt.odb written, then a segmentation fault in the detailed router's destructor at exit"
+grt-9,c7e56e2,"route stage of p12 (global route and repairs)",-70.5,-1238,5.0,0,,,,"make route NUM_CORES=12 from cts-16 at 15:49: pin access 6 min 44 s, global route 3 min 31 s, 0 overflow, 2,389,808 um, 268,400 nets; flow SDC before repair -92.85 ps setup, -9.47 ps hold, 1,230 slew misses; slew repair (4,086 nets held) 870 buffers, setup unchanged, TNS -4.34 to -7.86 ns; setup repair to -70.54 ps at u_engine[0].u_kalman/stubs_5[4], 75 endpoints; hold repair 401 buffers to +5.02 ps; 0 port hold buffers; repairs 33 min 34 s; 5_1_grt.odb written, then a segmentation fault in the detailed router's destructor at exit; sign-off SDC one mode and corner a session, placement parasitics: hold +14.8/+12.7/+6.2 ps func and +19.4/+13.8/+6.2 ps shift at SS/TT/FF, clk_csr to clk links +330.9/+234.5/+167.2 ps, 0 SI pins failing setup, func setup at SS -56.4 ps on 18 endpoints; make gate-bench seed_burst and axi on 5_1_grt.odb: 2 of 2 passed"
 rtl-p12,c7e56e2,RTL comparison with signoff 1.6d along p12,,,,,,,,"signoff run --only rtl on copies: 1_synth.odb and 2_floorplan.odb pass; 3_1_place_gp_skip_io.odb 274 of 36,956 registers and 1 SRAM input; 3_place.odb and 4_clock.odb 275 and 1; 4_restitch.odb 821 and 3; its first-stitch copy (make rtl-first-stitch) 275 and 1; 39 to 41 RTL registers without a partner"

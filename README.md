@@ -93,8 +93,9 @@ mutant in the write-first guard. With `write_first` tied low in a copy of
 the RTL, only `seed_burst` failed; `workload` and `overlap` passed.
 `make gate-bench` runs `seed_burst` on a netlist. The netlists of p10
 pass it from synthesis to the repaired global route, as does p11's tree
-database (cts-15), and p12's placed database passes it and `axi`
-(place-15); no routed netlist of `main` has run it. The flow's
+database (cts-15), and p12's placed database and repaired global route
+pass it and `axi` (place-15, grt-9); no routed netlist of `main` has run
+it. The flow's
 synthesis of the RTL before the guard fails it with the same 105 of 128
 seeds and `SEED_DROP` at 23 (`runs/gatebench-1.rst`).
 The function checks of `make ci`, run in a clone of commit bc7a1d2
