@@ -95,6 +95,14 @@ exited (``drt::TritonRoute::~TritonRoute``), so the stock makefile took the
 step as failed. The database had been written in full before the exit, and
 ``make route-detail NUM_CORES=12`` routed it in detail from 16:35.
 
+.. image:: grt-9.png
+
+``5_1_grt.odb`` drawn by ``make picture``: cells by unit as in the README's
+picture (engines 0 and 1 red and salmon, stub binner and pending store
+blue, stub memory logic light blue, seed buffer green, track merger purple,
+registers orange, event control yellow, clock tree white), the nine SRAMs
+grey along the north edge, pins red.
+
 Sign-off SDC on the global route (grt-9)
 ----------------------------------------
 
