@@ -153,15 +153,59 @@ not compared.
 Detailed route (route-14)
 -------------------------
 
-Pin access, track assignment and the first pass of ``make route-detail``,
-with the router writing its database after each pass into
-``drt_snapshots/``:
+Pin access took 5 min 53 s and track assignment 1 min 4 s. The passes,
+with the router writing its database after each one into
+``drt_snapshots/``, and route-9's counts (p8o, the last detailed route
+that finished, on another machine):
 
-====== ============ ========= =============== ==============
-pass   violations   minutes   peak memory     route-9 (p8o)
-====== ============ ========= =============== ==============
-0      124,933      33.7      47.8 GB         116,357, 33.7
-====== ============ ========= =============== ==============
+====== ============ ========= ================
+pass   violations   minutes   route-9
+====== ============ ========= ================
+0      124,933      33.7      116,357, 33.7
+1      38,577       39.2      32,739, 30.4
+2      37,814       28.1      28,727, 21.0
+3      9,407        18.1      4,721, 13.7
+4      6,281        5.3
+5      5,106        4.3       1,698, 4.0
+6      4,279        4.2
+7      3,862        4.7
+8      3,425        4.8       834, 3.0
+9      2,835        6.7
+10     1,901        7.1       384, 4.1
+11     1,280        7.7
+12     1,197        9.1       248, 7.0
+13     961          10.0
+====== ============ ========= ================
 
-The first pass took as long as route-9's on its machine; the router ran on
-when this record was written.
+The first pass peaked at 47.8 GB with jemalloc (4 GB of swap in use).
+From the third pass on the count fell more slowly than route-9's. After
+pass 12, 1,175 of the 1,197 violations lay in x 20 to 100 um, y 140 to
+160 um, 742 of them in the 20 um square at x 40, y 140: the seed write
+queue, between its entry registers, their clock leaves and the chain-link
+delay cells (``scan_hold_*`` nets), where route-11's last violations lay
+too. 526 were end-of-line keep-outs, 219 shorts and 162 spacing, most on
+M2 to M4.
+
+Resume from a snapshot (smoke test)
+-----------------------------------
+
+``make route-detail-resume`` had never been run. Its script,
+``flow/route_detail_resume.tcl``, was run on a link to the pass-5
+snapshot in a work folder of its own, at 2 threads beside the running
+router (``make orfs-run`` with ``RUN_SCRIPT`` set to it). Pin access took
+about 35 min at 2 threads. The first pass then reported
+``[ERROR DRT-1231] Pin u_seed_buffer/u_write_queue/g_entry\[34\].word\[9\]$_DFF_P_/SE does not have access point``,
+went on, and had reached 31.8 GB at 10 % of the pass after 7 min 46 s,
+when it was stopped to keep memory for the running router. So a resume
+from a snapshot is not shown to work: it met a pin with no access point in
+the write queue, and it was not run to the end of a pass.
+
+Where it stopped
+----------------
+
+The session landed at about 20:05 with the router in its 15th pass (pass 13
+at 961 violations). The stop ends the run, so p12 has no ``5_2_route.odb``,
+no final stage and no sign-off run. Its global route, ``5_1_grt.odb``, and
+the pass snapshots stay in the build folder only while this machine is
+kept. The spot in the seed write queue is the cause of the slow tail to
+look at before the next detailed route; nothing has been changed for it.

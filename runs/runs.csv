@@ -72,3 +72,4 @@ place-15,bc7a1d2,"synthesis to detailed placement (p12, make ci's placement)",0.
 cts-16,c7e56e2,"clock tree (p12, 90 ps a hold cell in the setup bound)",-68.4,,4.8,,,,,"make cts NUM_CORES=12 from place-15: 1 h 2 min; 25,227 SI pins re-stitched; 19,256 chain-link delay cells, 49 links bounded by setup, none without a cell; slew repair 12,653 buffers; setup -196.1 ps and 1,074 endpoints before repair, -65.4 ps and 47 after, -68.4 ps at the stage's end; flow hold +4.8 ps after 2,507 hold buffers (p11 -36.9 ps)"
 grt-9,c7e56e2,"route stage of p12 (global route and repairs)",-70.5,-1238,5.0,0,,,,"make route NUM_CORES=12 from cts-16 at 15:49: pin access 6 min 44 s, global route 3 min 31 s, 0 overflow, 2,389,808 um, 268,400 nets; flow SDC before repair -92.85 ps setup, -9.47 ps hold, 1,230 slew misses; slew repair (4,086 nets held) 870 buffers, setup unchanged, TNS -4.34 to -7.86 ns; setup repair to -70.54 ps at u_engine[0].u_kalman/stubs_5[4], 75 endpoints; hold repair 401 buffers to +5.02 ps; 0 port hold buffers; repairs 33 min 34 s; 5_1_grt.odb written, then a segmentation fault in the detailed router's destructor at exit; sign-off SDC one mode and corner a session, placement parasitics: hold +14.8/+12.7/+6.2 ps func and +19.4/+13.8/+6.2 ps shift at SS/TT/FF, clk_csr to clk links +330.9/+234.5/+167.2 ps, 0 SI pins failing setup, func setup at SS -56.4 ps on 18 endpoints; make gate-bench seed_burst and axi on 5_1_grt.odb: 2 of 2 passed"
 rtl-p12,c7e56e2,RTL comparison with signoff 1.6d along p12,,,,,,,,"signoff run --only rtl on copies: 1_synth.odb and 2_floorplan.odb pass; 3_1_place_gp_skip_io.odb 274 of 36,956 registers and 1 SRAM input; 3_place.odb and 4_clock.odb 275 and 1; 4_restitch.odb 821 and 3; its first-stitch copy (make rtl-first-stitch) 275 and 1; 39 to 41 RTL registers without a partner"
+route-14,c7e56e2,detailed route of p12 (stopped in pass 14),,,,,,,,"make route-detail NUM_CORES=12 from grt-9's 5_1_grt.odb at 16:35 with jemalloc and pass snapshots: 124,933, 38,577, 37,814, 9,407 violations after passes 0 to 3 (33.7, 39.2, 28.1, 18.1 min; peak 47.8 GB), 1,197 after pass 12, 961 after pass 13; after pass 12 1,175 of 1,197 in x 20 to 100 um, y 140 to 160 um (seed write queue); stopped by the landing in pass 14; route_detail_resume.tcl smoke test from the pass-5 snapshot at 2 threads: DRT-1231 (write queue SE pin without access point), 31.8 GB at 10 % of its first pass, stopped"

@@ -207,7 +207,7 @@ and the table above and `signoff/pending` give release-1's figures.
 | clock tree | 1 h 2 min at 12 threads; setup -196.1 ps and 1,074 endpoints before repair, -68.4 ps after (47 endpoints at the repair's end); flow hold +4.8 ps after 2,507 hold buffers; 19,256 chain-link delay cells, 49 links bounded by setup slack, none left without a cell | cts-16 |
 | global route | no overflow (2,389,808 um); on the flow SDC setup -92.85 ps before repair, -70.54 ps after (75 endpoints, worst `u_engine[0].u_kalman/stubs_5[4]`), hold -9.47 ps before and +5.02 ps after 401 hold buffers; no port hold buffer needed; 217 slew misses left | grt-9 |
 | scan links, sign-off SDC on the global route | placement parasitics on `5_1_grt.odb`, one mode and corner a session: hold positive at every pin in func (+14.8, +12.7, +6.2 ps at SS, TT, FF) and shift (+19.4, +13.8, +6.2 ps); `clk_csr` to `clk` links +330.9, +234.5, +167.2 ps; no SI pin fails setup; func setup at SS -56.4 ps, 18 endpoints (the pending store's `elder_memory` and `port_page`, engine 0's `stubs_5`) | grt-9 |
-| detailed route | running from 16:35 at 12 threads; first pass 124,933 violations in 33.7 min (route-9 116,357) | route-14 |
+| detailed route | not finished: 15 passes run when the session stopped it (pass 0 124,933 violations, pass 13 961; route-9 248 at pass 12), 1,175 of 1,197 violations after pass 12 in one spot of the seed write queue (x 20 to 100 um, y 140 to 160 um); a resume from a pass snapshot met a pin with no access point (DRT-1231) in a smoke test and is not shown to work | route-14 |
 | final, sign-off | not run | |
 
 Placement and global-route parasitics are not sign-off's, and the flow SDC
